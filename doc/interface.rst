@@ -376,10 +376,13 @@ Both lengths cover the two-stage synchronizers of both domains, so the other
 domain always sees the reset. While the core is in reset ``pair_ready``,
 ``token_ready`` and ``out_valid`` are low, so no west port accepts a transfer
 and no output is offered. While the APB side is in reset ``pready`` is low, so
-no APB transfer completes. A transfer in the cycle after a reset ends is taken
-normally: the ports are ready as soon as the domain leaves reset, and an APB
-access in the first ``pclk`` cycle after ``presetn`` is released completes
-once the synchronizer has released the APB side.
+no APB transfer completes. An access in the first cycle after a reset ends
+is handled normally. The core is then idle, so a west-port beat offered in
+that cycle waits with ready low until a job starts, and is then discarded
+unless it carries the job's marker. An APB access in the first ``pclk`` cycle
+after ``presetn`` is released completes once the synchronizer has released the
+APB side. The west ports hold ready low whenever no job runs, so a job's
+marked first beat can be offered before ``START`` reaches the core.
 
 Modes
 -----

@@ -1,0 +1,103 @@
+{
+  "top": "pba_partition",
+  "files": [
+    "rtl/pba_config.sv",
+    "rtl/accumulator_merge.sv",
+    "rtl/bf16_round.sv",
+    "rtl/bias_projector.sv",
+    "rtl/carry_save_tree.sv",
+    "rtl/clock_gate.sv",
+    "rtl/dot_engine.sv",
+    "rtl/exp_unit.sv",
+    "rtl/fixed_to_fp32.sv",
+    "rtl/fp32_add.sv",
+    "rtl/fp32_greater.sv",
+    "rtl/fp8_product_tree.sv",
+    "rtl/fp8_to_fp32.sv",
+    "rtl/fp_mul.sv",
+    "rtl/leading_zero_count.sv",
+    "rtl/pba_partition.sv",
+    "rtl/projection_head.sv",
+    "rtl/pv_bank.sv",
+    "rtl/recip_unit.sv",
+    "rtl/score_unit.sv",
+    "rtl/softmax_update.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_64x256.sv"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tabor_pba_tb",
+    "files": [
+      "rtl/pba_config.sv",
+      "rtl/apb_registers.sv",
+      "rtl/beat_fifo.sv",
+      "rtl/bus_stage.sv",
+      "rtl/clock_mux.sv",
+      "rtl/egress.sv",
+      "rtl/job_control.sv",
+      "rtl/output_stage.sv",
+      "rtl/reset_synchronizer.sv",
+      "rtl/return_stage.sv",
+      "rtl/sigmoid_rom.sv",
+      "rtl/sram_256x128.sv",
+      "rtl/synchronizer.sv",
+      "rtl/tabor_pba.sv",
+      "rtl/tile_sequencer.sv",
+      "rtl/token_ingress.sv",
+      "tb/tabor_pba_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_partition0",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=core_reset +seed=1",
+      "+test=apb_reset +seed=2",
+      "+test=both_resets +seed=3",
+      "+test=registers",
+      "+test=abort +seed=1",
+      "+test=nan_then_clean"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pba_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pba_partition.tcl",
+    "sdc": [
+      "constraints/pba_partition_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
