@@ -103,9 +103,9 @@ module apb_registers (
     end
   end
 
-  // APB side: see the core status and acknowledges; the synchronizer keeps
-  // sampling through an APB reset, so a running job's status reads correctly
-  // as soon as the reset ends
+  // APB side: see the core status and acknowledges
+  // The synchronizer has no reset and keeps sampling through an APB reset, so
+  // a running job's status reads correctly from the first access after it.
   synchronizer #(.WIDTH(8)) u_status_synchronizer (
     .clk(apb_clk),
     .reset(1'b0),
@@ -205,7 +205,7 @@ module apb_registers (
     end
   end
 
-  // copy N and the layer for the core; these stay unchanged until the next start
+  // hold N and the layer for the core until the next start
   always_ff @(posedge apb_clk) begin
     if (write_done && index == CONTROL && !abort_bit && start_bit) begin
       start_count <= token_count;
@@ -213,7 +213,9 @@ module apb_registers (
     end
   end
 
-  // run the request handshakes; an abort cancels a start that has not left yet
+  // run the request handshakes
+  // An abort cancels a start that has not left yet and waits for one that has,
+  // so the two reach the core in the order they were written.
   always_ff @(posedge apb_clk) begin
     if (apb_reset || core_reset_seen) begin
       start_pending <= 1'b0;

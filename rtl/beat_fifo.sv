@@ -63,7 +63,7 @@ module beat_fifo #(
   end
 
   // check the users' flow control
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset) begin
       assert (!(push && !pop && count == COUNT_BITS'(DEPTH)))
         else $error("beat FIFO written while full");

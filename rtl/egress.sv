@@ -82,8 +82,9 @@ module egress (
     clear <= reset || !run;
   end
 
-  // merge partition 3 into the output bus; the multipliers' input stage is the
-  // east strip's data register, which saves a cycle on the latency path
+  // merge partition 3 into the output bus
+  // The multipliers' input stage serves as the east strip's data register, to
+  // save a cycle on the latency path.
   assign word_valid = upstream_valid || partition_valid;
   assign word_data = upstream_data | partition_data;
 
@@ -132,8 +133,7 @@ module egress (
     end
   end
 
-  // look up sigmoids ahead of the words, which land in a fixed order; keep at
-  // most three queued or in flight
+  // look up sigmoids ahead of the words, which land in a fixed order
   assign gate_read = gate_blocks != 2'd0 &&
                      3'(sigmoid_count) + 3'(gate_read_done) - 3'(word_valid) < 3'(SIGMOID_DEPTH);
 
@@ -264,7 +264,8 @@ module egress (
     end
   end
 
-  // queue the beats for the east port; a beat passes straight to the port register when the queue is empty
+  // queue the beats for the east port
+  // A beat passes straight to the port register when the queue is empty.
   assign out_load = !out_register_valid || out_ready;
   assign fifo_pop = out_load && fifo_count != '0;
   assign bypass = out_load && fifo_count == '0 && product_valid[1];
@@ -327,7 +328,7 @@ module egress (
   end
 
   // check the bus and staging rules
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!clear) begin
       assert (!(word_valid && sigmoid_count == '0))
         else $error("output word landed before its sigmoids");

@@ -65,7 +65,9 @@ module job_control
     end
   end
 
-  // run, stop and abort; the units see the new job parameters a cycle before run
+  // run, stop and abort
+  // Run rises a cycle after the parameters load, so that the units' lookahead
+  // flags are computed from the new N.
   always_ff @(posedge clk) begin
     if (reset) begin
       starting <= 1'b0;
@@ -172,7 +174,7 @@ module job_control
   assign weight_tag = {weight_address[5:4], weight_address[3:0], weight_beat, 1'b0, weight_address[7:6], LANE_WEIGHT};
 
   // check that requests come only when the registers allow them
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset) begin
       assert (!(start_request && !idle))
         else $error("start request while the core is not idle");

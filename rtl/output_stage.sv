@@ -29,7 +29,7 @@ module output_stage (
   end
 
   // check that the grants keep one sender at a time
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!reset) begin
       assert (!(upstream_valid && partition_valid))
         else $error("two partitions drive the output bus");

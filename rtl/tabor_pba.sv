@@ -81,7 +81,7 @@ module tabor_pba (
   logic [7:0]   q_write_address;
   logic [127:0] q_write_data;
 
-  // broadcast bus: index 0 leaves the ingress, index p+1 leaves the stage that feeds partition p
+  // broadcast bus, index 0 from the ingress and index p+1 from the stage that feeds partition p
   logic         pair_lane_valid [5];
   logic [63:0]  pair_lane_data [5];
   logic [15:0]  pair_lane_tag [5];
@@ -97,7 +97,7 @@ module tabor_pba (
   logic [1:0]   bus_grant_partition [5];
   logic         bus_run [5];
 
-  // output bus: index p leaves the stage in the channel east of partition p
+  // output bus, index p from the partition or from the stage in the channel east of it
   logic         out_bus_valid [4];
   logic         out_bus_last [4];
   logic [127:0] out_bus_data [4];
@@ -105,7 +105,7 @@ module tabor_pba (
   logic         stage_last [3];
   logic [127:0] stage_data [3];
 
-  // return path: index 3 leaves the egress, index c leaves the stage in channel c
+  // return path, index 3 from the egress and index c from the stage in channel c
   logic         return_grant [4];
   logic [1:0]   return_grant_partition [4];
   logic         return_arrived [4];
@@ -149,7 +149,7 @@ module tabor_pba (
   assign core_reset = !core_reset_n;
   assign apb_reset = !apb_reset_n;
 
-  // registers and crossings
+  // connect the APB registers
   apb_registers u_apb_registers (
     .apb_clk(apb_clock),
     .apb_reset(apb_reset),
@@ -177,7 +177,7 @@ module tabor_pba (
     .core_error_mark(core_error_mark)
   );
 
-  // job control
+  // run the jobs
   assign mark_error = token_mark_error || pair_mark_error;
 
   job_control u_job_control (
@@ -212,7 +212,7 @@ module tabor_pba (
     .weight_tag(weight_tag)
   );
 
-  // west ports
+  // take the west streams
   token_ingress u_token_ingress (
     .clk(clk),
     .reset(core_reset),
@@ -278,7 +278,7 @@ module tabor_pba (
   assign bus_grant_partition[0] = control_grant_partition;
   assign bus_run[0] = run;
 
-  // broadcast bus stages: one in the west strip, then one in each channel
+  // register the broadcast bus in the west strip and in each channel
   for (genvar p = 0; p < 4; p++) begin : g_bus
     bus_stage u_bus_stage (
       .clk(clk),
@@ -314,7 +314,7 @@ module tabor_pba (
     );
   end
 
-  // partitions
+  // place the partitions
   pba_partition u_partition0 (
     .clk(partition_clock[0]),
     .rst_n(core_reset_n),
@@ -411,7 +411,7 @@ module tabor_pba (
     .scan_out()
   );
 
-  // output bus stages in the channels; the egress merges partition 3
+  // merge the output bus in the channels
   output_stage u_output_stage0 (
     .clk(clk),
     .reset(core_reset),
@@ -442,7 +442,7 @@ module tabor_pba (
     );
   end
 
-  // gating and egress in the east strip
+  // gate and send the outputs in the east strip
   egress u_egress (
     .clk(clk),
     .reset(core_reset),
@@ -467,7 +467,7 @@ module tabor_pba (
     .out_first(out_first)
   );
 
-  // return path stages in the channels
+  // register the return path in the channels
   for (genvar c = 0; c < 3; c++) begin : g_return
     return_stage u_return_stage (
       .clk(clk),
@@ -483,7 +483,7 @@ module tabor_pba (
     );
   end
 
-  // scan is stitched in layout
+  // leave scan to the layout, which stitches the chains
   assign scan_out = '0;
 
 endmodule

@@ -30,8 +30,8 @@ module tile_sequencer
   output logic [6:0]   query_lane_tag
 );
 
-  // an element is issued only once all of its beats are buffered, so that an
-  // upstream pause can never split it on the pair lane
+  // Issue an element only once all its beats are buffered, so that an upstream
+  // pause never splits it on the pair lane.
   localparam int BUFFER_DEPTH = 17;
   localparam int RELEASE_CYCLES = 64;
 
@@ -56,7 +56,7 @@ module tile_sequencer
   logic         next_tile_is_last;
   logic         next_block_is_last;
   logic         tile_parity;
-  logic         element_end;
+  logic         last_element;
   logic         job_end;
   logic         job_end_next;
   logic [15:0]  incoming_tag;
@@ -111,8 +111,8 @@ module tile_sequencer
   assign last_tile = 8'(job_count[12:4] - 9'd1);
   assign last_block = 9'(job_count[12:3] - 10'd1);
 
-  // realign on the marker and flag a second one; the port register holds at
-  // most one beat that the position below has not counted
+  // realign on the marker and flag a second one
+  // The port register holds at most one beat that the position below has not counted.
   assign accept = pair_valid && pair_ready;
   assign pair_error = accept && synced && pair_first;
   assign store = accept && (synced || pair_first) && !pair_error;
@@ -134,9 +134,9 @@ module tile_sequencer
   end
 
   // tag the registered beat from its position in the job
-  assign element_end = key == 4'd15 && row == 3'd7 && tile_is_last && block_is_last;
-  assign job_end = beat == 4'd15 && element_end;
-  assign job_end_next = beat == 4'd14 && element_end;
+  assign last_element = key == 4'd15 && row == 3'd7 && tile_is_last && block_is_last;
+  assign job_end = beat == 4'd15 && last_element;
+  assign job_end_next = beat == 4'd14 && last_element;
   assign incoming_tag = {job_layer, tile_is_last, tile_is_first, tile_parity, row, key, beat};
 
   // compare the tile and block ahead of time
@@ -387,7 +387,7 @@ module tile_sequencer
   assign query_lane_tag = query_beat_tag;
 
   // check the staging and admission rules
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!clear) begin
       assert (!(q_write && query_read && q_write_parity == query_parity))
         else $error("Q staging written while the query lane reads it");

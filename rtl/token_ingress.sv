@@ -92,9 +92,10 @@ module token_ingress
   assign last_tile = 8'(job_count[12:4] - 9'd1);
   assign last_block = 9'(job_count[12:3] - 10'd1);
 
-  // check each beat at the port; the port register holds at most one beat that
-  // the position below has not counted, and a hold cycle after each segment's
-  // last beat keeps the expected kind equal to the current phase
+  // check each beat at the port
+  // The port register holds at most one beat that the position below has not
+  // counted. Ready drops for a cycle after each segment's last beat, so the
+  // expected kind is always the current phase.
   assign accept = token_valid && token_ready;
   assign in_job = synced || token_first;
   assign kind_error = accept && in_job && token_kind != phase;
@@ -261,11 +262,13 @@ module token_ingress
   assign q_write_address = head.address;
   assign q_write_data = {head.data, q_hold};
 
-  // forward K, V and gate beats east; weight beats take the lane while idle
+  // forward K, V and gate beats east, and weight beats while idle
   assign gate_valid = issue && head.kind == KIND_G;
   assign token_lane_valid = weight_valid || (issue && (head.kind == KIND_K || head.kind == KIND_V));
   assign token_lane_data = weight_valid ? weight_data : head.data;
 
+  // Gate beats ride the token lane to the east strip under their own valid bit,
+  // with the staging word, block parity and half in the tag.
   always_comb begin
     if (weight_valid) begin
       token_lane_tag = weight_tag;
@@ -288,10 +291,10 @@ module token_ingress
   end
 
   // check the buffer rules
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!clear) begin
-      assert (!(weight_valid && issue && head.kind != KIND_Q))
-        else $error("weight beat meets a job beat on the token lane");
+      assert (!weight_valid)
+        else $error("weight beat during a job");
       assert (!(tile_released && tile_credit == 2'd2))
         else $error("key buffer released twice");
     end
