@@ -15,7 +15,7 @@ module bf16_round (
   assign increment = a[15] & ((|a[14:0]) | a[16]);
   assign rounded = a[30:16] + 15'(increment);
 
-  // Round a subnormal at its own eighth significant bit: only the largest ones reach 2^-126.
+  // Round a subnormal at its own eighth significant bit, which reaches 2^-126 only for the largest ones.
   assign tiny_rounds_up = &a[22:14];
 
   always_comb begin

@@ -31,16 +31,16 @@ module dot_engine
   output logic [127:0] bank_sum
 );
 
-  logic [1:0][3:0][31:0]  scaled_score;
+  logic [7:0][31:0]       scaled_score;
   logic [1:0][3:0][31:0]  max_value;
   logic [1:0][3:0][31:0]  sum_value;
   logic [1:0][15:0][5:0][31:0] pv_value;
-  logic [1:0][23:0][3:0][31:0] pv_words;
-  logic [1:0][3:0]        max_write;
+  logic [6143:0]          pv_flat;
+  logic [7:0]             max_write;
   logic [31:0]            max_data;
-  logic [1:0][3:0]        sum_write;
+  logic [7:0]             sum_write;
   logic [31:0]            sum_data;
-  logic [1:0][15:0]       group_write;
+  logic [31:0]            group_write;
   logic [5:0][31:0]       group_data;
   logic [1:0]             bank_frozen;
   logic [1:0][4:0]        score_age;
@@ -96,11 +96,11 @@ module dot_engine
       .clk(clk),
       .reset(reset),
       .scan_enable(scan_enable),
-      .max_write(max_write[bank]),
+      .max_write(max_write[4*bank +: 4]),
       .max_data(max_data),
-      .sum_write(sum_write[bank]),
+      .sum_write(sum_write[4*bank +: 4]),
       .sum_data(sum_data),
-      .group_write(group_write[bank]),
+      .group_write(group_write[16*bank +: 16]),
       .group_data(group_data),
       .max_value(max_value[bank]),
       .sum_value(sum_value[bank]),
@@ -109,13 +109,13 @@ module dot_engine
   end
 
   // read port of the merge, four elements a word
-  assign pv_words = pv_value;
+  assign pv_flat = pv_value;
 
   always_comb begin
     read_pv = '0;
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int word = 0; word < 24; word++) begin
-        read_pv = read_pv | ({128{read_bank == 1'(bank) && read_word == 5'(word)}} & pv_words[bank][word]);
+    for (int b = 0; b < 2; b++) begin
+      for (int w = 0; w < 24; w++) begin
+        read_pv = read_pv | ({128{read_bank == 1'(b) && read_word == 5'(w)}} & pv_flat[128 * (24 * b + w) +: 128]);
       end
     end
   end
@@ -125,13 +125,13 @@ module dot_engine
 
   // track the banks that the merge holds
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
+    for (int b = 0; b < 2; b++) begin
       if (reset) begin
-        bank_frozen[bank] <= 1'b0;
-      end else if (row_done && row_bank == 1'(bank)) begin
-        bank_frozen[bank] <= 1'b1;
-      end else if (bank_release && bank_release_index == 1'(bank)) begin
-        bank_frozen[bank] <= 1'b0;
+        bank_frozen[b] <= 1'b0;
+      end else if (row_done && row_bank == 1'(b)) begin
+        bank_frozen[b] <= 1'b1;
+      end else if (bank_release && bank_release_index == 1'(b)) begin
+        bank_frozen[b] <= 1'b0;
       end
     end
   end
@@ -149,7 +149,8 @@ module dot_engine
     end
   end
 
-  // The score unit stores head 0 of a key 18 cycles after beat 0, so its bias must come at least 19 cycles after it.
+  // The score unit stores head 0 of a key 18 cycles after beat 0, so the key's bias must come at least 19 cycles
+  // after that beat.
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(bias_valid && score_age[bias_tag[4]] < 5'd19))
@@ -160,9 +161,10 @@ module dot_engine
   // check the bank handshake
   always_ff @(posedge clk) begin
     if (!reset) begin
-      for (int bank = 0; bank < 2; bank++) begin
-        assert (!(bank_frozen[bank] && (max_write[bank] != 4'd0 || sum_write[bank] != 4'd0 || group_write[bank] != 16'd0)))
-          else $error("write into frozen bank %0d", bank);
+      for (int b = 0; b < 2; b++) begin
+        assert (!(bank_frozen[b] && (max_write[4*b +: 4] != 4'd0 || sum_write[4*b +: 4] != 4'd0
+                                      || group_write[16*b +: 16] != 16'd0)))
+          else $error("write into frozen bank %0d", b);
       end
       assert (!(bank_release && !bank_frozen[bank_release_index]))
         else $error("release of bank %0d, which is not frozen", bank_release_index);

@@ -7,8 +7,9 @@ module exp_unit (
 
 `include "pba_tables.svh"
 
-  // Fold the interpolation into one sum, base + step * ~remainder, as in the reciprocal.
-  // The base also holds 2^18, half a unit of the BF16 result, so the sum comes out rounded.
+  // Form T[i] - floor(step * remainder / 1024) as one sum of positive rows, base + step * ~remainder,
+  // whose bits from 10 up hold the interpolated value. The base also holds 2^18, half a unit in the
+  // last place of the BF16 result, so the sum comes out rounded up and only a tie needs a fix.
   function automatic logic [64*28-1:0] base_table();
     logic [64*28-1:0] table_bits;
     int               upper;
@@ -34,7 +35,18 @@ module exp_unit (
 
   // log2(e) x 2^16, rounded
   localparam logic [16:0] LOG2E = 17'd94548;
-  localparam int LOG2E_TERMS = $countones(LOG2E);
+
+  // count the set bits of the constant
+  function automatic int term_count();
+    int count;
+    count = 0;
+    for (int place = 0; place < 17; place++) begin
+      count += int'(LOG2E[place]);
+    end
+    return count;
+  endfunction
+
+  localparam int LOG2E_TERMS = term_count();
 
   // find the place of each set bit of the constant
   function automatic int term_shift(int term);
@@ -83,7 +95,7 @@ module exp_unit (
   logic [7:0]       exponent;
   logic [15:0]      y_next;
 
-  // take A = floor(|x| 2^16), zero below 2^-8
+  // take A = floor(|x| 2^16)
   assign x_exponent = x[30:23];
   assign x_significand = {x_exponent != 8'd0, x[22:0]};
   assign shift = 8'd134 - x_exponent;

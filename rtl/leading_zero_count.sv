@@ -31,7 +31,8 @@ module leading_zero_count #(
         logic upper_found;
 
         assign upper_found = tree[level-1].found[2*node+1];
-        assign zeros[node] = upper_found ? {1'b0, tree[level-1].zeros[2*node+1]} : {1'b1, tree[level-1].zeros[2*node]};
+        assign zeros[node] = upper_found ? {1'b0, tree[level-1].zeros[2*node+1]}
+                                         : {1'b1, tree[level-1].zeros[2*node]};
         if (level < DEPTH) begin : mark
           assign found[node] = upper_found | tree[level-1].found[2*node];
         end

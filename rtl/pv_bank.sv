@@ -1,17 +1,17 @@
 // Row state bank
 module pv_bank (
-  input  logic             clk,
-  input  logic             reset,
-  input  logic             scan_enable,
-  input  logic [3:0]       max_write,
-  input  logic [31:0]      max_data,
-  input  logic [3:0]       sum_write,
-  input  logic [31:0]      sum_data,
-  input  logic [15:0]      group_write,
-  input  logic [5:0][31:0] group_data,
-  output logic [3:0][31:0] max_value,
-  output logic [3:0][31:0] sum_value,
-  output logic [15:0][5:0][31:0] pv_value
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_enable,
+  input  logic [3:0]               max_write,
+  input  logic [31:0]              max_data,
+  input  logic [3:0]               sum_write,
+  input  logic [31:0]              sum_data,
+  input  logic [15:0]              group_write,
+  input  logic [5:0][31:0]         group_data,
+  output logic [3:0][31:0]         max_value,
+  output logic [3:0][31:0]         sum_value,
+  output logic [15:0][5:0][31:0]   pv_value
 );
 
   // running max and sum of each head

@@ -7,8 +7,8 @@ module recip_unit (
 
 `include "pba_tables.svh"
 
-  // Fold the interpolation into one sum, base + step * ~remainder, so that every row is positive.
-  // The base is 1024 R[k] + 1023 - 1023 step, and the sum divided by 1024 is the interpolated value.
+  // Form R[i] - floor(step * remainder / 1024) as one sum of positive rows, base + step * ~remainder,
+  // with the base 1024 R[i] + 1023 - 1023 step. Bits 27:10 of the sum are the interpolated value.
   function automatic logic [64*28-1:0] base_table();
     logic [64*28-1:0] table_bits;
     int               upper;

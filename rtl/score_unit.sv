@@ -14,13 +14,13 @@ module score_unit
   input  logic                  query_valid,
   input  logic [63:0]           query_data,
   input  logic [6:0]            query_tag,
-  output logic [1:0][3:0][31:0] scaled_score
+  output logic [7:0][31:0]      scaled_score
 );
 
   localparam logic [31:0] SCALE = 32'h3e5105ec;
 
   logic                   query_write;
-  logic [1:0][11:0][63:0] query_words;
+  logic [23:0][63:0]      query_words;
   logic                   start;
   logic                   read_active;
   logic [3:0]             read_step;
@@ -35,7 +35,7 @@ module score_unit
   logic [1:0][63:0]       key_read_data;
   logic                   data_active;
   logic                   data_parity;
-  logic [1:0][11:0]       query_select;
+  logic [23:0]            query_select;
   logic [63:0]            key_operand;
   logic [63:0]            query_selected;
   logic [63:0]            query_operand;
@@ -58,25 +58,26 @@ module score_unit
   // store q words behind per-word clock gates
   assign query_write = query_valid && query_tag[1:0] == partition_index;
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    for (genvar word = 0; word < 12; word++) begin : g_word
-      logic        word_clock;
-      logic [63:0] word_register;
+  for (genvar word = 0; word < 24; word++) begin : g_word
+    logic        word_write;
+    logic        word_clock;
+    logic [63:0] word_register;
 
-      clock_gate u_gate (
-        .clk(clk),
-        .enable(query_write && query_tag[2] == slot && query_tag[6:3] == word),
-        .reset(reset),
-        .test_enable(scan_enable),
-        .gated_clk(word_clock)
-      );
+    assign word_write = query_write && query_tag[2] == 1'(word / 12) && query_tag[6:3] == 4'(word % 12);
 
-      always_ff @(posedge word_clock) begin
-        word_register <= query_data;
-      end
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(word_write),
+      .reset(reset),
+      .test_enable(scan_enable),
+      .gated_clk(word_clock)
+    );
 
-      assign query_words[slot][word] = word_register;
+    always_ff @(posedge word_clock) begin
+      word_register <= query_data;
     end
+
+    assign query_words[word] = word_register;
   end
 
   // start on beat 0 of an element
@@ -106,13 +107,15 @@ module score_unit
     end
   end
 
-  // Read word 3h+k at step 4k+h, so that the three terms of a head arrive four cycles apart and one adder serves all heads.
+  // Read word 3h+k at step 4k+h, so that the three terms of a head arrive four cycles apart and one adder serves
+  // all four heads.
   assign read_word = 4'(read_step[1:0]) * 4'd3 + 4'(read_step[3:2]);
   assign read_address = key_base + 8'(read_word);
 
   // key memories by tile parity
   for (genvar parity = 0; parity < 2; parity++) begin : g_key_memory
-    assign key_write[parity] = token_valid && token_tag[1:0] == LANE_K && token_tag[3:2] == partition_index && token_tag[4] == parity;
+    assign key_write[parity] = token_valid && token_tag[1:0] == LANE_K && token_tag[3:2] == partition_index
+                               && token_tag[4] == parity;
     assign key_read[parity] = read_active && read_parity == parity;
 
     sram_256x64 u_memory (
@@ -136,20 +139,16 @@ module score_unit
 
   always_ff @(posedge clk) begin
     data_parity <= read_parity;
-    for (int slot = 0; slot < 2; slot++) begin
-      for (int word = 0; word < 12; word++) begin
-        query_select[slot][word] <= read_slot == 1'(slot) && read_word == 4'(word);
-      end
+    for (int index = 0; index < 24; index++) begin
+      query_select[index] <= read_slot == 1'(index / 12) && read_word == 4'(index % 12);
     end
   end
 
   // register the operands
   always_comb begin
     query_selected = '0;
-    for (int slot = 0; slot < 2; slot++) begin
-      for (int word = 0; word < 12; word++) begin
-        query_selected = query_selected | ({64{query_select[slot][word]}} & query_words[slot][word]);
-      end
+    for (int index = 0; index < 24; index++) begin
+      query_selected = query_selected | ({64{query_select[index]}} & query_words[index]);
     end
   end
 
@@ -232,11 +231,9 @@ module score_unit
 
   // hold two elements' scores until their biases arrive
   always_ff @(posedge clk) begin
-    for (int set = 0; set < 2; set++) begin
-      for (int head = 0; head < 4; head++) begin
-        if (tail_active && tail_set == 1'(set) && tail_step == 4'(head + 5)) begin
-          scaled_score[set][head] <= product;
-        end
+    for (int index = 0; index < 8; index++) begin
+      if (tail_active && tail_set == 1'(index / 4) && tail_step == 4'(index % 4 + 5)) begin
+        scaled_score[index] <= product;
       end
     end
   end
@@ -248,7 +245,7 @@ module score_unit
         else $error("score start while the previous element's key reads run");
       assert ((key_read & key_write) == 2'b00)
         else $error("key memory written while scores read it");
-      assert (!(query_write && data_active && query_select[query_tag[2]] != 12'd0))
+      assert (!(query_write && data_active && (query_tag[2] ? query_select[23:12] : query_select[11:0]) != 12'd0))
         else $error("q slot written while scores read it");
     end
   end

@@ -2,30 +2,30 @@
 module softmax_update
   import pba_config::*;
 (
-  input  logic                   clk,
-  input  logic                   reset,
-  input  logic [1:0]             partition_index,
-  input  logic                   token_valid,
-  input  logic [63:0]            token_data,
-  input  logic [12:0]            token_tag,
-  input  logic                   bias_valid,
-  input  logic [63:0]            bias_data,
-  input  logic [15:0]            bias_tag,
-  input  logic [1:0][3:0][31:0]  scaled_score,
-  input  logic [1:0][3:0][31:0]  max_value,
-  input  logic [1:0][3:0][31:0]  sum_value,
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic [1:0]                  partition_index,
+  input  logic                        token_valid,
+  input  logic [63:0]                 token_data,
+  input  logic [12:0]                 token_tag,
+  input  logic                        bias_valid,
+  input  logic [63:0]                 bias_data,
+  input  logic [15:0]                 bias_tag,
+  input  logic [7:0][31:0]            scaled_score,
+  input  logic [1:0][3:0][31:0]       max_value,
+  input  logic [1:0][3:0][31:0]       sum_value,
   input  logic [1:0][15:0][5:0][31:0] pv_value,
-  output logic [1:0][3:0]        max_write,
-  output logic [31:0]            max_data,
-  output logic [1:0][3:0]        sum_write,
-  output logic [31:0]            sum_data,
-  output logic [1:0][15:0]       group_write,
-  output logic [5:0][31:0]       group_data,
-  output logic                   row_done,
-  output logic                   row_bank,
-  output logic [2:0]             row_index,
-  output logic                   row_first_tile,
-  output logic                   row_last_tile
+  output logic [7:0]                  max_write,
+  output logic [31:0]                 max_data,
+  output logic [7:0]                  sum_write,
+  output logic [31:0]                 sum_data,
+  output logic [31:0]                 group_write,
+  output logic [5:0][31:0]            group_data,
+  output logic                        row_done,
+  output logic                        row_bank,
+  output logic [2:0]                  row_index,
+  output logic                        row_first_tile,
+  output logic                        row_last_tile
 );
 
   localparam logic [15:0] ONE = 16'h3f80;
@@ -47,11 +47,13 @@ module softmax_update
   logic             read_context;
   logic             select_next_valid;
   logic             select_next_context;
-  logic             lane_next_context;
   logic             write_valid;
   logic             write_context;
   logic [4:0]       scalar_step;
+  logic [2:0]       scalar_row;
   logic             scalar_bank;
+  logic [3:0][31:0] scalar_max;
+  logic [3:0][31:0] scalar_sum;
   logic             scalar_first_key;
   logic             score_set;
   logic [1:0]       score_head;
@@ -65,12 +67,17 @@ module softmax_update
   logic             max_nan;
   logic [31:0]      difference;
   logic [31:0]      score_held;
+  logic [31:0]      max_held;
+  logic [31:0]      score_taken;
   logic             score_nan_held;
   logic             max_nan_held;
   logic             take_score;
-  logic [4:0]       greater_delay;
-  logic [4:0]       nan_delay;
+  logic [2:0]       greater_delay;
+  logic [2:0]       nan_delay;
   logic [15:0]      exponential;
+  logic             alpha_from_exponential;
+  logic             weight_from_exponential;
+  logic [15:0]      alpha_fixed;
   logic [15:0]      alpha;
   logic [15:0]      weight;
   logic [3:0][15:0] alpha_store;
@@ -89,14 +96,18 @@ module softmax_update
   logic             value_data_parity;
   logic [63:0]      value_new;
   logic [63:0]      value_old;
+  logic [3:0]       select_group;
   logic [3:0]       lane_group;
-  logic [1:0][15:0] lane_select;
-  logic [5:0][7:0]  value_byte;
+  logic             lane_fresh;
+  logic [2:0]       select_row;
+  logic [31:0]      lane_select;
+  logic [6143:0]    pv_flat;
   logic [15:0]      lane_alpha;
   logic [15:0]      lane_weight;
   logic [3:0]       pv_read;
   logic [4:0]       write_step;
   logic [3:0]       write_group;
+  logic [2:0]       write_row;
   logic             write_bank;
   logic [3:0]       scalar_busy;
   logic [3:0]       pv_busy;
@@ -105,7 +116,8 @@ module softmax_update
     return active && step >= 5'(first) && step <= 5'(last);
   endfunction
 
-  // One context per key parity. Keys alternate in parity and a key's update lasts 28 cycles, fewer than two elements.
+  // Keep one context per key parity. Keys alternate in parity, and a key's update lasts 28 cycles, fewer than two
+  // elements.
   always_ff @(posedge clk) begin
     for (int ctx = 0; ctx < 2; ctx++) begin
       if (reset) begin
@@ -143,7 +155,6 @@ module softmax_update
     read_context = 1'b0;
     select_next_valid = 1'b0;
     select_next_context = 1'b0;
-    lane_next_context = 1'b0;
     write_valid = 1'b0;
     write_context = 1'b0;
     for (int ctx = 0; ctx < 2; ctx++) begin
@@ -151,16 +162,13 @@ module softmax_update
         scalar_valid = 1'b1;
         scalar_context = 1'(ctx);
       end
-      if (in_window(context_active[ctx], context_step[ctx], 6, 20)) begin
+      if (in_window(context_active[ctx], context_step[ctx], 5, 19)) begin
         read_valid = 1'b1;
         read_context = 1'(ctx);
       end
       if (in_window(context_active[ctx], context_step[ctx], 6, 21)) begin
         select_next_valid = 1'b1;
         select_next_context = 1'(ctx);
-      end
-      if (in_window(context_active[ctx], context_step[ctx], 7, 22)) begin
-        lane_next_context = 1'(ctx);
       end
       if (in_window(context_active[ctx], context_step[ctx], 12, 27)) begin
         write_valid = 1'b1;
@@ -170,8 +178,11 @@ module softmax_update
   end
 
   assign scalar_step = context_step[scalar_context];
-  assign scalar_bank = context_row[scalar_context][0];
+  assign scalar_row = context_row[scalar_context];
+  assign scalar_bank = scalar_row[0];
   assign scalar_first_key = context_first_key[scalar_context];
+  assign scalar_max = max_value[scalar_bank];
+  assign scalar_sum = sum_value[scalar_bank];
 
   // steps 0 to 3: s operands of head step, head 0 straight from the bias memory
   assign score_set = bias_valid ? bias_tag[4] : scalar_context;
@@ -184,7 +195,7 @@ module softmax_update
   end
 
   always_ff @(posedge clk) begin
-    score_operand <= scaled_score[score_set][score_head];
+    score_operand <= scaled_score[{score_set, score_head}];
     bias_operand <= bias_valid ? bias_data[15:0] : bias_hold[score_head];
   end
 
@@ -195,25 +206,16 @@ module softmax_update
     .sum(score)
   );
 
-  // A head reads m at step 2+h and l at step 8+h and writes them at steps 4+h and 13+h. Pv group g is read at step
-  // 7+g and written at step 12+g. The next key starts ELEMENT_CYCLES later, so every read finds the previous key's
-  // write in place and no bypass is needed.
+  // A head reads m at step 2+h and l at step 8+h and writes them at steps 5+h and 13+h. Pv group g is read at
+  // step 7+g and written at step 12+g. The next key starts ELEMENT_CYCLES later, so every read finds the previous
+  // key's write in place and no bypass is needed.
 
   // steps 2 to 5: m of head step-2
   always_ff @(posedge clk) begin
-    max_operand <= max_value[scalar_bank][scalar_step[1:0] - 2'd2];
+    max_operand <= scalar_max[scalar_step[1:0] - 2'd2];
   end
 
-  // steps 3 to 6: compare s with m and form s-m
-  fp32_greater u_compare (
-    .a(score),
-    .b(max_operand),
-    .greater(score_greater)
-  );
-
-  assign score_nan = &score[30:23];
-  assign max_nan = &max_operand[30:23];
-
+  // steps 3 to 6: form s-m
   fp32_add u_difference (
     .clk(clk),
     .a(score),
@@ -223,45 +225,63 @@ module softmax_update
 
   always_ff @(posedge clk) begin
     score_held <= score;
-    score_nan_held <= score_nan;
-    max_nan_held <= max_nan;
-    greater_delay <= {greater_delay[3:0], score_greater};
-    nan_delay <= {nan_delay[3:0], score_nan || max_nan};
+    max_held <= max_operand;
   end
 
-  // steps 4 to 7: m of head step-4 takes s
+  // steps 4 to 7: compare s with m, on copies so that the adder outputs carry no extra load
+  fp32_greater u_compare (
+    .a(score_held),
+    .b(max_held),
+    .greater(score_greater)
+  );
+
+  assign score_nan = &score_held[30:23];
+  assign max_nan = &max_held[30:23];
+
+  always_ff @(posedge clk) begin
+    score_taken <= score_held;
+    score_nan_held <= score_nan;
+    max_nan_held <= max_nan;
+    greater_delay <= {greater_delay[1:0], score_greater};
+    nan_delay <= {nan_delay[1:0], score_nan || max_nan};
+  end
+
+  // steps 5 to 8: m of head step-5 takes s
   assign take_score = scalar_first_key || score_nan_held || (!max_nan_held && greater_delay[0]);
 
   always_comb begin
     max_write = '0;
-    if (scalar_valid && scalar_step >= 5'd4 && scalar_step <= 5'd7 && take_score) begin
-      max_write[scalar_bank][scalar_step[1:0]] = 1'b1;
+    if (scalar_valid && scalar_step >= 5'd5 && scalar_step <= 5'd8 && take_score) begin
+      max_write[{scalar_bank, scalar_step[1:0] - 2'd1}] = 1'b1;
     end
   end
 
-  assign max_data = score_held;
+  assign max_data = score_taken;
 
-  // Force the sign negative. add(s, -m) and add(m, -s) differ only in sign, so one difference serves both cases.
+  // Force the sign negative. add(s, -m) and add(m, -s) differ only in sign, so one difference serves both
+  // cases.
   exp_unit u_exp (
     .clk(clk),
     .x({1'b1, difference[30:0]}),
     .y(exponential)
   );
 
-  // steps 8 to 11: alpha and p of head step-8
-  always_comb begin
+  // steps 7 to 10: choose alpha and p of head step-7 ahead of its exponential
+  always_ff @(posedge clk) begin
+    alpha_from_exponential <= !scalar_first_key && !nan_delay[2] && greater_delay[2];
+    weight_from_exponential <= !scalar_first_key && !greater_delay[2];
     if (scalar_first_key) begin
-      alpha = 16'h0000;
-    end else if (nan_delay[4]) begin
-      alpha = NOT_A_NUMBER;
-    end else if (greater_delay[4]) begin
-      alpha = exponential;
+      alpha_fixed <= 16'h0000;
+    end else if (nan_delay[2]) begin
+      alpha_fixed <= NOT_A_NUMBER;
     end else begin
-      alpha = ONE;
+      alpha_fixed <= ONE;
     end
   end
 
-  assign weight = (scalar_first_key || greater_delay[4]) ? ONE : exponential;
+  // steps 8 to 11: alpha and p of head step-8
+  assign alpha = alpha_from_exponential ? exponential : alpha_fixed;
+  assign weight = weight_from_exponential ? exponential : ONE;
 
   always_ff @(posedge clk) begin
     for (int head = 0; head < 4; head++) begin
@@ -275,7 +295,7 @@ module softmax_update
   // steps 8 to 13: l of head step-8
   always_ff @(posedge clk) begin
     sum_alpha <= alpha;
-    sum_operand <= scalar_first_key ? 32'd0 : sum_value[scalar_bank][scalar_step[1:0]];
+    sum_operand <= scalar_first_key ? 32'd0 : scalar_sum[scalar_step[1:0]];
     sum_weight <= {sum_weight[1:0], weight};
   end
 
@@ -300,18 +320,19 @@ module softmax_update
   always_comb begin
     sum_write = '0;
     if (scalar_valid && scalar_step >= 5'd13) begin
-      sum_write[scalar_bank][scalar_step[1:0] - 2'd1] = 1'b1;
+      sum_write[{scalar_bank, scalar_step[1:0] - 2'd1}] = 1'b1;
     end
   end
 
-  // steps 6 to 20: read V word 3h+k of the key at step 6+4h+k
-  assign value_step = context_step[read_context] - 5'd6;
+  // steps 5 to 19: read V word 3h+k of the key at step 5+4h+k
+  assign value_step = context_step[read_context] - 5'd5;
   assign value_read = read_valid && value_step[1:0] != 2'd3;
   assign value_parity = context_parity[read_context];
   assign value_address = context_key_base[read_context] + 8'(value_step[3:2]) * 8'd3 + 8'(value_step[1:0]);
 
   for (genvar parity = 0; parity < 2; parity++) begin : g_value_memory
-    assign value_write[parity] = token_valid && token_tag[1:0] == LANE_V && token_tag[3:2] == partition_index && token_tag[4] == parity;
+    assign value_write[parity] = token_valid && token_tag[1:0] == LANE_V && token_tag[3:2] == partition_index
+                                 && token_tag[4] == parity;
     assign value_memory_read[parity] = value_read && value_parity == parity;
 
     sram_256x64 u_memory (
@@ -331,68 +352,71 @@ module softmax_update
     value_old <= value_new;
   end
 
-  // steps 7 to 22: load pv of group step-7, selected one-hot a cycle ahead and not at all on key 0
+  // steps 7 to 22: load pv and v of group step-7, selected a cycle ahead, and no pv at all on key 0
+  assign select_row = context_row[select_next_context];
+
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int group = 0; group < 16; group++) begin
-        lane_select[bank][group] <= select_next_valid
-                                    && !context_first_key[select_next_context]
-                                    && context_row[select_next_context][0] == 1'(bank)
-                                    && 4'(context_step[select_next_context] - 5'd6) == 4'(group);
-      end
+    select_group <= 4'(context_step[select_next_context] - 5'd6);
+    for (int index = 0; index < 32; index++) begin
+      lane_select[index] <= select_next_valid
+                            && !context_first_key[select_next_context]
+                            && select_row[0] == 1'(index / 16)
+                            && 4'(context_step[select_next_context] - 5'd6) == 4'(index % 16);
     end
   end
 
-  // steps 8 to 23: lanes multiply group step-8, decoded a cycle ahead
+  // steps 8 to 23: lanes multiply group step-8
   always_ff @(posedge clk) begin
-    lane_group <= 4'(context_step[lane_next_context] - 5'd7);
+    lane_group <= select_group;
+    lane_fresh <= select_group == 4'd0;
   end
 
-  // pick element 6c+k for lane k, from the newest word when it is word c
-  always_comb begin
-    for (int lane = 0; lane < 6; lane++) begin
-      value_byte[lane] = 8'h00;
+  // Feed alpha and p to the multipliers from a shallow select without a register, to save a cycle of row
+  // latency. Head 0 takes them as they leave the exponential.
+  assign lane_alpha = lane_fresh ? alpha : alpha_store[lane_group[3:2]];
+  assign lane_weight = lane_fresh ? weight : weight_store[lane_group[3:2]];
+
+  // pv = alpha*pv + p*v on six lanes
+  assign pv_flat = pv_value;
+
+  for (genvar lane = 0; lane < 6; lane++) begin : g_lane
+    logic [7:0]  value_byte;
+    logic [31:0] value_widened;
+    logic [31:0] pv_selected;
+    logic [31:0] pv_operand;
+    logic [31:0] value_operand;
+    logic [31:0] scaled_pv;
+    logic [31:0] weighted_value;
+
+    // pick element 6c+k for lane k, from the newest word when it is word c
+    always_comb begin
+      value_byte = 8'h00;
       for (int cycle = 0; cycle < 4; cycle++) begin
-        if (lane_group[1:0] == 2'(cycle)) begin
+        if (select_group[1:0] == 2'(cycle)) begin
           if ((6 * cycle + lane) / 8 == cycle) begin
-            value_byte[lane] = value_new[8 * ((6 * cycle + lane) % 8) +: 8];
+            value_byte = value_new[8 * ((6 * cycle + lane) % 8) +: 8];
           end else begin
-            value_byte[lane] = value_old[8 * ((6 * cycle + lane) % 8) +: 8];
+            value_byte = value_old[8 * ((6 * cycle + lane) % 8) +: 8];
           end
         end
       end
     end
-  end
-
-  // Feed alpha, p and v to the multipliers from shallow selects without a register, to save a cycle of row latency.
-  // Head 0 takes alpha and p as they are formed.
-  assign lane_alpha = (lane_group == 4'd0) ? alpha : alpha_store[lane_group[3:2]];
-  assign lane_weight = (lane_group == 4'd0) ? weight : weight_store[lane_group[3:2]];
-
-  // pv = alpha*pv + p*v on six lanes
-  for (genvar lane = 0; lane < 6; lane++) begin : g_lane
-    logic [31:0] value_widened;
-    logic [31:0] pv_selected;
-    logic [31:0] pv_operand;
-    logic [31:0] scaled_pv;
-    logic [31:0] weighted_value;
 
     fp8_to_fp32 u_widen (
-      .a(value_byte[lane]),
+      .a(value_byte),
       .y(value_widened)
     );
 
     always_comb begin
       pv_selected = 32'd0;
-      for (int bank = 0; bank < 2; bank++) begin
-        for (int group = 0; group < 16; group++) begin
-          pv_selected = pv_selected | ({32{lane_select[bank][group]}} & pv_value[bank][group][lane]);
-        end
+      for (int index = 0; index < 32; index++) begin
+        pv_selected = pv_selected | ({32{lane_select[index]}} & pv_flat[32 * (6 * index + lane) +: 32]);
       end
     end
 
     always_ff @(posedge clk) begin
       pv_operand <= pv_selected;
+      value_operand <= value_widened;
     end
 
     fp_mul #(
@@ -411,7 +435,7 @@ module softmax_update
     ) u_weigh_value (
       .clk(clk),
       .a({lane_weight, 16'h0000}),
-      .b(value_widened),
+      .b(value_operand),
       .product(weighted_value)
     );
 
@@ -426,12 +450,13 @@ module softmax_update
   // steps 12 to 27: write group step-12
   assign write_step = context_step[write_context];
   assign write_group = 4'(write_step - 5'd12);
-  assign write_bank = context_row[write_context][0];
+  assign write_row = context_row[write_context];
+  assign write_bank = write_row[0];
 
   always_comb begin
     group_write = '0;
     if (write_valid) begin
-      group_write[write_bank][write_group] = 1'b1;
+      group_write[{write_bank, write_group}] = 1'b1;
     end
   end
 
@@ -447,7 +472,7 @@ module softmax_update
       row_done <= write_valid && write_step == LAST_STEP && context_last_key[write_context];
       if (write_valid && write_step == LAST_STEP) begin
         row_bank <= write_bank;
-        row_index <= context_row[write_context];
+        row_index <= write_row;
         row_first_tile <= context_first_tile[write_context];
         row_last_tile <= context_last_tile[write_context];
       end
@@ -455,8 +480,10 @@ module softmax_update
   end
 
   // track each head's update in flight
-  for (genvar head = 0; head < 4; head++) begin : g_pv_read
-    assign pv_read[head] = lane_select[0][4*head] || lane_select[1][4*head];
+  always_comb begin
+    for (int head = 0; head < 4; head++) begin
+      pv_read[head] = lane_select[4 * head] || lane_select[16 + 4 * head];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -484,7 +511,8 @@ module softmax_update
     if (!reset) begin
       assert (!(bias_valid && context_active[bias_tag[4]]))
         else $error("bias for key %0d while the key two before is still updating", bias_tag[7:4]);
-      assert (!(bias_valid && context_active[!bias_tag[4]] && int'(context_step[!bias_tag[4]]) < ELEMENT_CYCLES))
+      assert (!(bias_valid && context_active[!bias_tag[4]]
+                && int'(context_step[!bias_tag[4]]) < ELEMENT_CYCLES))
         else $error("bias for key %0d less than ELEMENT_CYCLES after the previous one", bias_tag[7:4]);
       assert ((value_memory_read & value_write) == 2'b00)
         else $error("V memory written while the update reads it");
