@@ -24,6 +24,10 @@ sdc = ["constraints/pba_partition_capture.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# the top's staging SRAMs, for the bench around the partition
+[[macro]]
+name = "fakeram_256x128"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]

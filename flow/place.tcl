@@ -1,0 +1,106 @@
+# Placement
+
+source flow/$::env(LEVEL).tcl
+set out $::env(BUILD_DIR)
+set_thread_count $threads
+
+# Read the grid and the functional constraints
+read_kit_views $block_lefs $block_libs
+read_db $out/power_grid.odb
+read_constraints func
+source $rc_script
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Report each step with its run time
+proc progress {step} {
+  global start
+  puts "place: $step after [expr {[clock seconds] - $start}] s"
+}
+
+# Check that every macro is placed, inside the die and clear of the others
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {![$inst isPlaced] || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+      [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "place: macro [$inst getName] is unplaced or outside the die"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "place: macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+puts "place: [llength $macros] macros placed legally"
+
+# Taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+global_connect
+progress "taps"
+
+# Global placement
+global_placement -density $place_density {*}$place_options
+progress "global placement"
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+progress "repair"
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+progress "detailed placement"
+
+# Check the supplies of every placed cell
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+# Check that every endpoint is constrained
+estimate_parasitics -placement
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+set setup_issues [utl::teeStringEnd]
+if {[string trim $setup_issues] ne ""} {
+  error "place: check_setup found unconstrained or unclocked logic"
+}
+
+# Timing at the slow corner
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/place_hold.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# Share of SLVT cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  incr cells
+  if {[string match $slvt_pattern [$master getName]]} {
+    incr slvt
+  }
+}
+set slvt_pct [expr {100.0 * $slvt / $cells}]
+puts [format "place: %d cells, %d SLVT (%.1f%%)" $cells $slvt $slvt_pct]
+if {$slvt_pct > $slvt_limit_pct} {
+  error "place: SLVT share above $slvt_limit_pct%"
+}
+
+# Write the checkpoint
+report_design_area
+write_db $out/place.odb
+write_def $out/place.def

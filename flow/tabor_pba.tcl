@@ -1,0 +1,81 @@
+# Top settings
+
+source flow/asap7.tcl
+source flow/outline.tcl
+set top tabor_pba
+set black_boxes {pba_partition}
+
+# Synthesis
+set clock_period_ps 1250
+
+# Outline
+set core_margin_x 0.864
+set core_margin_y 0.54
+set width_step 0.432
+set track_step 0.048
+
+# Routing
+set min_layer M2
+set max_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Views of the hardened partition
+set partition_dir [expr {[info exists ::env(PARTITION_DIR)] ? $::env(PARTITION_DIR) : "build/pba_partition"}]
+set block_lefs [list $partition_dir/pba_partition.lef]
+set block_libs [list $partition_dir/pba_partition.lib]
+
+# Macros by role: master, owning unit, count and orientation
+set macro_roles {
+  partition     {master pba_partition   unit {}             count 4 orient R0}
+  query_staging {master fakeram_256x128 unit tile_sequencer count 2 orient MY}
+  gate_staging  {master fakeram_256x128 unit egress         count 2 orient R0}
+}
+
+# Keep-out around every macro, wider on an SRAM pin edge for hold buffers
+set macro_halo 1.08
+set macro_pin_halo 4.32
+
+# Pins by side, with the APB port above the west strip and the test port above the east strip
+set pin_groups {
+  stream_in  west  {clk rst_n pair_* token_*}
+  stream_out east  {out_*}
+  apb        north {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}
+  test       north {test_mode scan_*}
+}
+set pin_spacing_tracks 2
+
+# Power grid from the bumps: M9 and M8 on the 50 um bump pitch, M7 and M6
+# sparse to leave their tracks for the buses, M5 in the strips and channels
+set grid_pin_layers {M9}
+set rail_width 0.018
+set grid_straps {
+  M5 {width 0.12 spacing 0.072 pitch 2.976 offset 1.5}
+  M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
+  M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
+  M8 {width 1.6 spacing 23.4 pitch 50.0 offset 10.0}
+  M9 {width 1.6 spacing 23.4 pitch 50.0 offset 10.0}
+}
+set grid_connects {
+  {M1 M2}
+  {M2 M5}
+  {M5 M6}
+  {M6 M7 0.078}
+  {M7 M8}
+  {M8 M9 0.114}
+}
+set macro_grids {
+  sram      {cells {fakeram_256x128} connect {M4 M5}}
+  partition {cells {pba_partition} connect {M5 M6}}
+}
+
+# Bumps stand where a net's M9 and M8 straps cross
+set bump_layers {M9 M8}
+
+# The kit gives M8 and M9 no resistance, which stops the grid analysis
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Placement
+set tap_distance 25
+set place_density 0.62
+set place_options {-timing_driven -routability_driven}

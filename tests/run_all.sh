@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Project test run
+set -uo pipefail
+cd "$(dirname "$0")/.."
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+# Run one named check and count it
+check() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "test: $name started"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "test: $name passed in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "test: $name FAILED in $(( $(date +%s) - start )) s, last lines of $logs/$name.log:"
+    tail -n 15 "$logs/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# Sign-off of the function groups, judged from report.json's verdict line
+signoff_only() {
+  local level=$1 groups=$2 out=$3
+  signoff run "signoff/$level.toml" --only "$groups" -j 4 --out "$out"
+}
+
+# Flow through global placement of the partition, in the background
+( make THREADS=8 partition-place > "$logs/flow_partition.log" 2>&1; echo $? > "$logs/flow_partition.rc" ) &
+flow_job=$!
+
+# Model and numeric units
+check model python3 -m pytest -q tests/test_model.py
+check numeric_units bash tests/units/run_units.sh
+
+# Function sign-off at both levels
+check signoff_partition signoff_only pba_partition lock,design,bench,mutants build/signoff/pba_partition
+check signoff_top signoff_only tabor_pba lock,design,bench,mutants build/signoff/tabor_pba
+
+# Top synthesis and its early sign-off on the netlist
+check flow_top_synth make top-synth
+check early_top signoff run signoff/tabor_pba.toml --early build/tabor_pba/synth.v --out build/signoff/tabor_pba.early
+
+# Partition flow, its floorplan targets and its early sign-off
+wait "$flow_job"
+check flow_partition bash -c "tail -n 40 $logs/flow_partition.log; test \"\$(cat $logs/flow_partition.rc)\" = 0"
+check floorplan_partition make floorplan-check-partition
+check floorplan_bad_case make floorplan-check-bad
+check early_partition signoff run signoff/pba_partition.toml --early build/pba_partition/place.odb --out build/signoff/pba_partition.early
+
+echo "test: failed: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
