@@ -1,7 +1,9 @@
 # Synthesis
 
 yosys -import
-source flow/$::env(LEVEL).tcl
+source flow/asap7.tcl
+set top $::env(LEVEL)
+set black_boxes $::env(BLACK_BOXES)
 set out $::env(BUILD_DIR)
 file mkdir $out
 
@@ -54,8 +56,12 @@ foreach lib $synth_libs {
   lappend liberty_args -liberty $lib
 }
 setundef -zero
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
-  -constr $out/abc.constr -D $clock_period_ps
+
+# Map the structural choices once, then size. The kit's speed script repeats
+# restructuring and mapping five times, and each round turns more of the
+# parallel-prefix adders back into carry chains.
+set abc_script "+&get,-n;&st;&nf;&put;buffer,-c;topo;stime,-c;upsize,-c;dnsize,-c"
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args -constr $out/abc.constr
 
 # Clean up and tie constants
 splitnets
