@@ -3,6 +3,7 @@
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 THREADS ?= 4
+PYTHON_EXE ?= /opt/eda/bin/python3
 BUILD ?= build
 RTL_FILES ?= rtl/pba_config.sv $(filter-out rtl/pba_config.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_INCLUDES := $(wildcard rtl/*.svh)
@@ -42,14 +43,14 @@ $(BUILD)/rtl_files.txt: FORCE
 	@mkdir -p $(BUILD)
 	@echo "$(RTL_FILES)" | cmp -s - $@ || echo "$(RTL_FILES)" > $@
 
-yosys_run = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl
+yosys_run = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) RTL_FILES="$(RTL_FILES)" BLACK_BOXES="$(2)" yosys -c flow/synth.tcl
 openroad_run = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PARTITION_DIR=$(PARTITION) THREADS=$(THREADS) \
   openroad -exit -no_init -threads $(THREADS) flow/$(2).tcl
 image_run = $(PYTHON_EXE) flow/image.py $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.png $(2)
 
 # Partition stages
-$(eval $(call stage,pba_partition,synth,flow/synth.tcl flow/pba_partition.tcl $(PLATFORM_INPUTS) \
-  $(BUILD)/rtl_files.txt $(RTL_FILES) $(RTL_INCLUDES),$(PARTITION)/synth.v,$(call yosys_run,pba_partition)))
+$(eval $(call stage,pba_partition,synth,flow/synth.tcl flow/asap7.tcl $(BUILD)/rtl_files.txt $(RTL_FILES) \
+  $(RTL_INCLUDES),$(PARTITION)/synth.v,$(call yosys_run,pba_partition,)))
 $(eval $(call stage,pba_partition,floorplan,flow/floorplan.tcl flow/pba_partition_floorplan.tcl \
   flow/pba_partition.tcl $(PLATFORM_INPUTS) constraints/pba_partition_func.sdc $(PARTITION)/synth.stamp,\
   $(PARTITION)/floorplan.odb,$(call openroad_run,pba_partition,floorplan)))
@@ -65,8 +66,8 @@ $(eval $(call stage,pba_partition,abstract,flow/abstract.tcl flow/pba_partition.
   $(call openroad_run,pba_partition,abstract)))
 
 # Top stages, on the abstract of the placed partition
-$(eval $(call stage,tabor_pba,synth,flow/synth.tcl flow/tabor_pba.tcl $(PLATFORM_INPUTS) \
-  $(BUILD)/rtl_files.txt $(RTL_FILES) $(RTL_INCLUDES),$(TOP)/synth.v,$(call yosys_run,tabor_pba)))
+$(eval $(call stage,tabor_pba,synth,flow/synth.tcl flow/asap7.tcl $(BUILD)/rtl_files.txt $(RTL_FILES) \
+  $(RTL_INCLUDES),$(TOP)/synth.v,$(call yosys_run,tabor_pba,pba_partition)))
 $(eval $(call stage,tabor_pba,floorplan,flow/floorplan.tcl flow/tabor_pba_floorplan.tcl flow/tabor_pba.tcl \
   $(PLATFORM_INPUTS) constraints/tabor_pba_func.sdc $(TOP)/synth.stamp $(PARTITION)/abstract.stamp,\
   $(TOP)/floorplan.odb,$(call openroad_run,tabor_pba,floorplan)))

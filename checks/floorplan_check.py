@@ -4,9 +4,7 @@ import argparse
 import fnmatch
 import os
 import subprocess
-import sys
 
-import odb
 from openroad import Design, Tech
 
 # Utilization may differ from the target by this many points

@@ -76,7 +76,8 @@
       "+test=both_resets +seed=3",
       "+test=registers",
       "+test=abort +seed=1",
-      "+test=nan_then_clean"
+      "+test=nan_then_clean",
+      "+test=edges"
     ]
   },
   "spec": "doc/plan.rst",

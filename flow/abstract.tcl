@@ -8,14 +8,37 @@ set_thread_count $threads
 read_kit_views $block_lefs $block_libs
 read_db $out/place.odb
 read_constraints func
-source $rc_script
-estimate_parasitics -placement
 
 # Write the outline, pins and blockages for the top
 write_abstract_lef -bloat_occupied_layers $out/$top.lef
 
-# Write the slow-corner timing view. The clock port's outside driver is
-# replaced by an ideal edge first, because the model would otherwise add its
-# delay to every arc.
+# Write the slow-corner timing view without wire parasitics, because before
+# the clock tree the clock is one unbuffered net whose delay would stand in
+# every arc. The clock port's outside driver is replaced by an ideal edge for
+# the same reason.
 set_input_transition 0 [get_ports clk]
-write_timing_model -library_name ${top}_ss -cell_name $top $out/$top.lib
+write_timing_model -library_name ${top}_ss -cell_name $top $out/$top.raw.lib
+
+# Drop the clock tree arcs from the view. Before the tree they hold the delay
+# of clock gates that drive whole register banks unbuffered (several ns), so
+# the top times the partition with an ideal clock, like its own registers.
+set raw [open $out/$top.raw.lib]
+set view [open $out/$top.lib w]
+set group {}
+set depth 0
+while {[gets $raw line] >= 0} {
+  if {$depth == 0 && [string trim $line] ne "timing() \{"} {
+    puts $view $line
+    continue
+  }
+  lappend group $line
+  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {$depth == 0} {
+    if {![regexp {timing_type : (min|max)_clock_tree_path} [join $group]]} {
+      puts $view [join $group \n]
+    }
+    set group {}
+  }
+}
+close $raw
+close $view

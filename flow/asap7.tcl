@@ -41,6 +41,9 @@ set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set slvt_pattern *_ASAP7_75t_SL
 set slvt_limit_pct 32
 
+# Core clock period, the delay target for logic mapping
+set clock_period_ps 1250
+
 # Kit dont-use list plus DFFHQx4, which has no scan twin
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 

@@ -3,10 +3,6 @@
 source flow/asap7.tcl
 source flow/outline.tcl
 set top pba_partition
-set black_boxes {}
-
-# Synthesis
-set clock_period_ps 1250
 
 # Outline: core area at the target utilization, height from the top's row
 set core_utilization 0.53
@@ -73,4 +69,6 @@ set bump_layers {}
 # Placement
 set tap_distance 25
 set place_density 0.62
-set place_options {-timing_driven -routability_driven}
+# Routability-driven placement doubles the run time, and global routing
+# judges congestion later in the flow
+set place_options {-timing_driven}

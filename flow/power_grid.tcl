@@ -45,11 +45,8 @@ foreach {layer resistance} $upper_layer_resistance {
   set_layer_rc -layer $layer -resistance $resistance
 }
 
-# Build and check the grid
+# Build the grid, which placement checks once every cell sits on it
 pdngen
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
 
 # List the bumps, where a net's straps on the two bump layers cross, as the
 # grid's supply points for sign-off

@@ -3,10 +3,6 @@
 source flow/asap7.tcl
 source flow/outline.tcl
 set top tabor_pba
-set black_boxes {pba_partition}
-
-# Synthesis
-set clock_period_ps 1250
 
 # Outline
 set core_margin_x 0.864
@@ -78,4 +74,6 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # Placement
 set tap_distance 25
 set place_density 0.62
-set place_options {-timing_driven -routability_driven}
+# Routability-driven placement doubles the run time, and global routing
+# judges congestion later in the flow
+set place_options {-timing_driven}

@@ -15,6 +15,7 @@ CASES = {
     "small": {"count": 16, "layer": 2, "seed": 102},
     "nan": {"count": 16, "layer": 0, "seed": 103},
     "clean": {"count": 16, "layer": 3, "seed": 104},
+    "edges": {"count": 32, "layer": 1, "seed": 105},
 }
 
 ACTIVATION_SIGMA = 1.0
@@ -67,6 +68,142 @@ def insert_nans(data):
     data["gates"][12, 200] = 0xFF
     data["pairs"][5, 11, [3, 64, 127]] = 0x7F
     data["weights"][14, 37] = 0xFF
+
+
+# FP8 codes of the edges case
+ONE = 0x38
+ONE_256TH = 0x02
+TWO_FIFTY_SIX = 0x78
+SIXTEEN = 0x58
+MINUS_22 = 0xDB
+MINUS_192 = 0xF4
+EXTREMES = [0x7E, 0xFE, 0x01, 0x81, 0x02, 0x07, 0x87, 0x08, 0x88, 0x00, 0x80]
+
+# heads whose weights stay finite in the edges case, head 0 aside
+FINITE_HEADS = [1, 2, 3, 12, 13, 14, 15]
+HEAD_ZERO = slice(0, model.HEAD_WIDTH)
+
+
+def sprinkle(rng, codes, fraction):
+    """Replace a fraction of the codes by zeros, subnormals and the largest magnitudes."""
+    chosen = rng.random(codes.shape) < fraction
+    codes[chosen] = rng.choice(EXTREMES, size=int(chosen.sum()))
+
+
+def shape_head_zero(data):
+    """Give head 0 of block 0 rows whose sums land on exact zeros and BF16 ties.
+
+    Head 0 weighs only channels 0 and 16, so most of its beats sum to exactly zero. Rows 2 and 3
+    score 0, 0 and -22 on keys 0, 5 and 9 and -192 on every other key, which gives l = 2 and
+    pv = 1 + 2^-8 + 2^-23. The output then rounds up to 0x3F01 only because of its last FP32 bit.
+    Row 4 has the BF16 tie 1 + 2^-8 as a bias, and row 6 has every score at zero.
+    """
+    data["weights"][0] = 0
+    data["weights"][0, [0, 16]] = ONE
+    for row in (2, 3, 4, 6):
+        data["queries"][row, HEAD_ZERO] = 0
+        data["gates"][row, HEAD_ZERO] = SIXTEEN
+        data["pairs"][row, :, [0, 16]] = 0
+    data["block_values"][0, 0, HEAD_ZERO] = ONE
+    data["block_values"][0, 5, HEAD_ZERO] = ONE_256TH
+    data["block_values"][0, 9, HEAD_ZERO] = TWO_FIFTY_SIX
+    for row in (2, 3):
+        data["pairs"][row, :, 0] = MINUS_192
+        data["pairs"][row, [0, 5], 0] = 0
+        data["pairs"][row, 9, 0] = MINUS_22
+    data["pairs"][4, :, 0] = MINUS_192
+    data["pairs"][4, 0, [0, 16]] = [ONE, ONE_256TH]
+    data["pairs"][4, 1, 0] = 0
+
+
+def shape_cancellations(rng, data, count):
+    """Cancel pair beats 2 and 3 against beats 0 and 1 in some elements, exactly or nearly."""
+    # repeat beats 0 and 1 of the partition 3 weights in beats 2 and 3
+    data["weights"][12:16, 16:32] = data["weights"][12:16, 0:16]
+
+    rows = [row for row in range(count) if row not in (2, 3, 4, 6)]
+    for _ in range(count * 4):
+        row = rows[rng.integers(len(rows))]
+        key = rng.integers(count)
+        element = data["pairs"][row, key]
+        element[16:32] = element[0:16] ^ 0x80
+
+        # leave one code a step off in half of them, so the sum is tiny but not zero
+        if rng.random() < 0.5:
+            channel = 16 + rng.integers(16)
+            if element[channel] & 0x7F not in (0x00, 0x7E):
+                element[channel] ^= 0x01
+
+    # zero some beats and some whole elements
+    for _ in range(count * 4):
+        row = rows[rng.integers(len(rows))]
+        beat = rng.integers(model.PAIR_BEATS)
+        data["pairs"][row, rng.integers(count), 8 * beat:8 * beat + 8] = 0
+    for _ in range(count // 2):
+        data["pairs"][rows[rng.integers(len(rows))], rng.integers(count)] = 0
+
+    # zero the q of some heads and the K of some keys, so that scores are exactly the bias
+    for index in range(count // 2):
+        head = FINITE_HEADS[index % len(FINITE_HEADS)]
+        heads = slice(model.HEAD_WIDTH * head, model.HEAD_WIDTH * (head + 1))
+        data["queries"][rows[rng.integers(len(rows))], heads] = 0
+        data["block_keys"][rng.integers(count // model.BLOCK_ROWS), rng.integers(count), heads] = 0
+
+
+def insert_edge_nans(data, count):
+    """Put NaN codes in every byte of pair, weight, q and K beats and in every pv lane."""
+    blocks = count // model.BLOCK_ROWS
+    spread = [(1 + index % (blocks - 1), FINITE_HEADS[index % len(FINITE_HEADS)]) for index in range(8)]
+    combinations = spread + [(block, head) for block in range(1, blocks) for head in FINITE_HEADS
+                             if (block, head) not in spread]
+    pair_queries = [8 + 3 * byte for byte in range(8)]
+
+    def finite_query(block, index):
+        queries = [query for query in range(model.BLOCK_ROWS * block, model.BLOCK_ROWS * (block + 1))
+                   if query not in pair_queries]
+        return queries[index % len(queries)]
+
+    for byte in range(8):
+        code = 0x7F if byte % 2 == 0 else 0xFF
+
+        # weights: one whole head each, heads 4 to 11
+        data["weights"][4 + byte, 8 * ((5 * byte + 2) % 16) + byte] = code
+
+        # pair: one whole query each, none in block 0
+        data["pairs"][pair_queries[byte], (7 * byte + 3) % count, 8 * ((3 * byte + 5) % 16) + byte] = code
+
+        # K: one head of one block each
+        block, head = combinations.pop(0)
+        dimension = byte + 8 * (byte % 3)
+        data["block_keys"][block, (5 * byte + 1) % count, model.HEAD_WIDTH * head + dimension] = code
+
+        # q: one head of one query, in a block and head that K leaves finite
+        block, head = combinations[byte % len(combinations)]
+        dimension = byte + 8 * ((byte + 1) % 3)
+        data["queries"][finite_query(block, byte), model.HEAD_WIDTH * head + dimension] = code
+
+    # V: every dimension of a head once, which passes every lane in every cycle
+    for dimension in range(model.HEAD_WIDTH):
+        block, head = combinations[(dimension + 3) % len(combinations)]
+        key = (3 * dimension + 7) % count
+        data["block_values"][block, key, model.HEAD_WIDTH * head + dimension] = 0x7F if dimension % 2 else 0xFF
+
+    # gates: a few single values
+    for index, (block, head) in enumerate(combinations[:4]):
+        data["gates"][finite_query(block, index + 3), model.HEAD_WIDTH * head + 3 * index] = 0xFF
+
+
+def shape_edges(rng, data, count):
+    """Reach the numeric corners: extremes, exact zeros, ties and NaN in every position."""
+    for name in ("queries", "block_keys", "block_values", "pairs", "weights"):
+        sprinkle(rng, data[name], 0.04)
+    sprinkle(rng, data["gates"], 0.02)
+    gates = data["gates"]
+    gates[rng.random(gates.shape) < 0.04] = 0x00
+
+    shape_cancellations(rng, data, count)
+    shape_head_zero(data)
+    insert_edge_nans(data, count)
 
 
 def token_stream(data, count):
@@ -145,6 +282,8 @@ def make_case(name, count, layer, seed):
     data = draw(rng, count)
     if name == "nan":
         insert_nans(data)
+    if name == "edges":
+        shape_edges(rng, data, count)
 
     tokens = token_stream(data, count)
     pairs = pair_stream(data, count)
@@ -163,7 +302,7 @@ def make_case(name, count, layer, seed):
     nans = sum(value == nx.BF16_NAN for value in values)
     print(f"case {name}: N={count} layer {layer}, {len(tokens)} token beats, {len(pairs)} pair beats, "
           f"{len(output)} output beats, {nans} NaN values ({time.time() - started:.1f} s)", flush=True)
-    if name == "nan":
+    if name in ("nan", "edges"):
         nan_report(output, count)
     else:
         assert nans == 0

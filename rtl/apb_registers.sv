@@ -200,7 +200,13 @@ module apb_registers (
         TOKEN_COUNT: token_count <= pwdata[12:0];
         WEIGHT_ADDR: weight_address <= pwdata[7:0];
         STATUS, WEIGHT_COMMIT: ;
-        default: weight_word[32 * 3'(index - 4'd4) +: 32] <= pwdata;
+        default: begin
+          for (int word = 0; word < 8; word++) begin
+            if (index == 4'(word + 4)) begin
+              weight_word[32 * word +: 32] <= pwdata;
+            end
+          end
+        end
       endcase
     end
   end

@@ -148,6 +148,9 @@ module tabor_pba_tb;
   int          pair_limit = 0;
   int          pair_junk = 0;
   int          pair_gap_percent = 0;
+  int          pair_pause_percent = 0;
+  int          pair_pause = 0;
+  int          pair_pause_checked = -1;
   int          pair_mark_error = -1;
   int          pair_offer = -1;
   int          pair_accepted = 0;
@@ -302,7 +305,7 @@ module tabor_pba_tb;
 
   function automatic real watchdog_ns(input string name);
     if (name == "apb_reset") return 100_000.0;
-    if (name == "workload" || name == "both_resets" || name == "nan_then_clean") return 90_000.0;
+    if (name == "workload" || name == "both_resets" || name == "nan_then_clean" || name == "edges") return 90_000.0;
     return 70_000.0;
   endfunction
 
@@ -487,6 +490,17 @@ module tabor_pba_tb;
     roll = next_random(pair_random);
     gap = (roll % 100) < pair_gap_percent;
     pair_offer = -1;
+
+    // pause ahead of some elements and leave the others back to back
+    if (pair_enabled && pair_pause_percent > 0 && pair_next > 0 && pair_next % 16 == 0 &&
+        pair_next != pair_pause_checked) begin
+      pair_pause_checked = pair_next;
+      if (int'(roll[31:25]) % 100 < pair_pause_percent) pair_pause = 1 + int'(roll[23:18]);
+    end
+    if (pair_pause > 0) begin
+      pair_pause--;
+      gap = 1'b1;
+    end
     if (pair_junk > 0 && !gap) begin
       pair_junk--;
       pair_valid = 1'b1;
@@ -697,6 +711,23 @@ module tabor_pba_tb;
     note($sformatf("loading 64 weight words of layer %0d", case_layer));
     for (int word = 0; word < 64; word++) commit_weight(word, 0);
     note("weights loaded");
+  endtask
+
+  // A stuck layer bit of the weight memory only shows when the aliased layer holds other words.
+  task automatic load_neighbour_layers();
+    logic [255:0] word;
+    int layer;
+    for (int flip = 1; flip <= 2; flip++) begin
+      layer = case_layer ^ flip;
+      note($sformatf("writing inverted words into layer %0d", layer));
+      for (int partition = 0; partition < 4; partition++) begin
+        word = ~weight_words[16 * partition];
+        apb_write(WEIGHT_ADDR, {24'b0, 2'(partition), 2'(layer), 4'd0});
+        for (int k = 0; k < 8; k++) apb_write(WEIGHT_DATA0 + 12'(4 * k), word[32 * k +: 32]);
+        apb_write(WEIGHT_COMMIT, 32'h1);
+        wait_status(32'h1 << WEIGHT_PENDING, 0, 16, $sformatf("commit into layer %0d", layer));
+      end
+    end
   endtask
 
   task automatic launch_streams(input int junk);
@@ -1295,6 +1326,15 @@ module tabor_pba_tb;
     finish_job("clean job after NaN");
   endtask
 
+  task automatic test_edges();
+    use_case("edges");
+    load_weights();
+    load_neighbour_layers();
+    pair_pause_percent = 10;
+    start_job(1, "job on edge values");
+    finish_job("job on edge values");
+  endtask
+
   // run
 
   initial begin : main
@@ -1336,6 +1376,7 @@ module tabor_pba_tb;
       "registers": test_registers();
       "abort": test_abort();
       "nan_then_clean": test_nan_then_clean();
+      "edges": test_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -32,7 +32,7 @@ signoff_only() {
 }
 
 # Flow through global placement of the partition, in the background
-( make THREADS=8 partition-place > "$logs/flow_partition.log" 2>&1; echo $? > "$logs/flow_partition.rc" ) &
+( make THREADS=8 partition-place > "$logs/partition_make.log" 2>&1; echo $? > "$logs/flow_partition.rc" ) &
 flow_job=$!
 
 # Model and numeric units
@@ -49,7 +49,7 @@ check early_top signoff run signoff/tabor_pba.toml --early build/tabor_pba/synth
 
 # Partition flow, its floorplan targets and its early sign-off
 wait "$flow_job"
-check flow_partition bash -c "tail -n 40 $logs/flow_partition.log; test \"\$(cat $logs/flow_partition.rc)\" = 0"
+check flow_partition bash -c "tail -n 40 $logs/partition_make.log; test \"\$(cat $logs/flow_partition.rc)\" = 0"
 check floorplan_partition make floorplan-check-partition
 check floorplan_bad_case make floorplan-check-bad
 check early_partition signoff run signoff/pba_partition.toml --early build/pba_partition/place.odb --out build/signoff/pba_partition.early

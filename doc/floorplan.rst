@@ -1,0 +1,73 @@
+Floorplan
+=========
+
+The block is a 2.5:1 rectangle, long side west to east, holding a west
+strip, the four partitions in one row with a channel between each pair, and
+an east strip. Data flows west to east: the broadcast bus enters the
+partitions on their west edges and the output bus leaves them on their east
+edges. The sizes below follow from trial synthesis (runs/r01_trial_synthesis.rst)
+and are computed by the flow scripts, so they follow the netlist.
+
+Partition
+---------
+
+The partition's core is sized for 53% utilization once placement has added
+its buffers and the scan flops have replaced the plain ones:
+
+    core area = (cell area x 1.14 + macro area) / 0.53
+
+The factor 1.14 is the growth from buffering, repair and scan that the flow
+allows between synthesis and placement. The macros are eight 256x64 SRAMs
+(16.72 x 42.0 um each) and one 64x256 SRAM (33.25 x 46.8 um), 7,174 um² in
+all.
+
+The height is not free. The top's outline must be 2.5 times as wide as it is
+tall, and it holds four partitions, three channels of 11.664 um and two
+strips of about 45 um, so the partition height h and width w must satisfy
+
+    2.5 x (h + 2 x 4.32) = 4w + 3 x 11.664 + 2 x 45
+
+with w x h the core area above (4.32 um is the margin between a partition
+and the top's edge). flow/pba_partition_floorplan.tcl solves this and rounds
+h to the 2.16 um row pair and w to the placement grid. For the netlist of run
+r04 (15,572 um² of cells after synthesis) the core is 159.0 x 295.9 um and
+the die 160.7 x 297.0 um.
+
+The four K and V SRAMs stand in two pairs along the west edge, one pair at
+each end, and the broadcast bus pins enter between them. The weight SRAM sits
+between the two bias SRAMs in a middle column whose pin edge is at 56% of the
+core width, beside the projector and the dot engine. The two accumulator SRAMs
+stand centred on the east edge beside the merge and the output pins. The
+fakeram pins are on the macro's left edge, so the west and middle columns are
+mirrored (MY) to face their pins east, and the accumulators keep R0 to face
+west. Each macro has a 1.08 um keep-out, widened to 4.32 um on its pin edge
+to leave room for about five hold buffers on each input. The scan pins stand
+on the north edge. The partition routes on M2 to M5 and brings its supply
+pins out on M5.
+
+Top
+---
+
+The die is 2.5 x 305.64 = 764.1 um wide. The partitions stand at x = 42.8,
+215.1, 387.5 and 559.9 um, 4.32 um above the bottom edge, with 11.66 um
+channels between them. The west strip (42.8 um) holds the two Q staging
+SRAMs (16.72 x 84.0 um, mirrored to face east), the ingress, the tile
+sequencer and the APB registers, with the APB pins on its north edge. The east
+strip (43.5 um) holds the two gate staging SRAMs (R0, facing west) and the
+egress. The bus register stages stand in the channels, since no top cell may
+sit on a partition. The top routes on M1 to M7, and the broadcast and output
+buses cross the partitions on M6 and M7.
+
+Power grid
+----------
+
+Bumps on a 50 um pitch over the whole block feed M9 and M8 straps. The top
+steps down through M7 and M6 straps to the partitions' M5 supply pins and to
+its own rows. Sign-off is given the bumps as the supply sources, not the top
+straps, so the drop it reports includes the path from each bump. The
+partition's own grid is M1 rails and M5 straps, with the SRAMs joined on M4
+and M5.
+
+The requirement of 3% static drop at 1.25 times the larger workload is shared
+out between the levels, since their drops add: 1.8% for the top and 0.6% for
+a partition at the workload's own power (2.4% x 1.25 = 3%).
