@@ -55,6 +55,11 @@ estimate_parasitics -placement
 repair_design
 progress "repair"
 
+# Repair setup at the slow corner. SLVT swaps are allowed here and counted
+# against their share below.
+repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin 10
+progress "setup repair"
+
 # Detailed placement
 detailed_placement
 optimize_mirroring
