@@ -56,7 +56,7 @@ $(eval $(call stage,pba_partition,floorplan,flow/floorplan.tcl flow/pba_partitio
   $(PARTITION)/floorplan.odb,$(call openroad_run,pba_partition,floorplan)))
 $(eval $(call stage,pba_partition,power_grid,flow/power_grid.tcl flow/pba_partition.tcl $(PLATFORM_INPUTS) \
   $(PARTITION)/floorplan.stamp,$(PARTITION)/power_grid.odb,$(call openroad_run,pba_partition,power_grid)))
-$(eval $(call stage,pba_partition,place,flow/place.tcl flow/pba_partition.tcl $(PLATFORM_INPUTS) \
+$(eval $(call stage,pba_partition,place,flow/place.tcl flow/scan_swap.tcl flow/pba_partition.tcl $(PLATFORM_INPUTS) \
   constraints/pba_partition_func.sdc $(PARTITION)/power_grid.stamp,$(PARTITION)/place.odb,\
   $(call openroad_run,pba_partition,place)))
 $(eval $(call stage,pba_partition,image,flow/image.py $(PARTITION)/place.stamp,$(PARTITION)/place.png,\
@@ -73,7 +73,7 @@ $(eval $(call stage,tabor_pba,floorplan,flow/floorplan.tcl flow/tabor_pba_floorp
   $(TOP)/floorplan.odb,$(call openroad_run,tabor_pba,floorplan)))
 $(eval $(call stage,tabor_pba,power_grid,flow/power_grid.tcl flow/tabor_pba.tcl $(PLATFORM_INPUTS) \
   $(TOP)/floorplan.stamp,$(TOP)/power_grid.odb,$(call openroad_run,tabor_pba,power_grid)))
-$(eval $(call stage,tabor_pba,place,flow/place.tcl flow/tabor_pba.tcl $(PLATFORM_INPUTS) \
+$(eval $(call stage,tabor_pba,place,flow/place.tcl flow/scan_swap.tcl flow/tabor_pba.tcl $(PLATFORM_INPUTS) \
   constraints/tabor_pba_func.sdc $(TOP)/power_grid.stamp,$(TOP)/place.odb,$(call openroad_run,tabor_pba,place)))
 $(eval $(call stage,tabor_pba,image,flow/image.py $(TOP)/place.stamp,$(TOP)/place.png,\
   $(call image_run,tabor_pba,$(PARTITION)/pba_partition.lef)))

@@ -12,8 +12,9 @@ set track_step 0.048
 set core_margin_x 0.864
 set core_margin_y 0.54
 
-# Taps, repair buffers and timing-driven sizing add this share of the
-# synthesized cell area during placement, and the core is sized to include it
+# Taps, repair buffers, timing-driven sizing and the scan flops (SDFH is a
+# quarter larger than DFFHQN) add this share of the synthesized cell area
+# during placement, and the core is sized to include it
 set placement_growth 0.14
 
 # Routing

@@ -41,6 +41,10 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $macros] macros placed legally"
 
+# Swap every flop for its scan twin, so placement sizes the scan netlist.
+# The chains are stitched after the clock tree.
+source flow/scan_swap.tcl
+
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 global_connect

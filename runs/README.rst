@@ -61,12 +61,32 @@ decided something is in this folder.
      - not routed
      - core 154.7 x 289.4 um, 56% after repair
    * - r05
-     - f0dfc36
+     - 2fcee12, flow of f0dfc36
+     - pba_partition, repair_timing on r04
+     - setup repair
+     - -509.7
+     - -589.4
+     - n/a
+     - not routed
+     - not routed
+     - 1,737 SLVT cells
+   * - r06
+     - a2abb46, flow of this record's commit
+     - pba_partition
+     - detailed placement
+     - -11.3
+     - -0.26
+     - -8.0
+     - not routed
+     - not routed
+     - 134,101 cells, core 160.7 x 300.2 um, 53.1%, 2.9% SLVT
+   * - r07
+     - a2abb46, flow of this record's commit
      - tabor_pba
      - detailed placement
-     - see record
-     - see record
-     - see record
+     - -137.3
+     - -0.36
+     - -7.9
      - not routed
      - not routed
-     - die 764.1 x 305.6 um
+     - 30,450 cells, die 774.9 x 310.0 um

@@ -7,6 +7,26 @@ synth = "build/pba_partition/synth/netlist.v"
 odb = "build/pba_partition/final.odb"
 gds = "build/pba_partition/final.gds"
 
+# port budgets: the top registers every partition port in its bus stages,
+# so each side of a crossing gets the same share of the cycle
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# the top's bus stage flops drive and load every port
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 # modes
 [[mode]]
 name = "func"

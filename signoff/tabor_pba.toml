@@ -31,6 +31,12 @@ name = "fakeram_256x128"
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
+# the hardened partition, from its own flow
+[[macro]]
+name = "pba_partition"
+lef = "build/pba_partition/pba_partition.lef"
+lib = { slow = "build/pba_partition/pba_partition.lib" }
+
 # scan
 [[inserted]]
 hold = { scan_enable = 0, scan_clock_select = 0 }

@@ -32,7 +32,7 @@ signoff_only() {
 }
 
 # Flow through global placement of the partition, in the background
-( make THREADS=8 partition-place > "$logs/partition_make.log" 2>&1; echo $? > "$logs/flow_partition.rc" ) &
+( make THREADS=8 partition-place partition-abstract > "$logs/partition_make.log" 2>&1; echo $? > "$logs/flow_partition.rc" ) &
 flow_job=$!
 
 # Model and numeric units
@@ -43,9 +43,8 @@ check numeric_units bash tests/units/run_units.sh
 check signoff_partition signoff_only pba_partition lock,design,bench,mutants build/signoff/pba_partition
 check signoff_top signoff_only tabor_pba lock,design,bench,mutants build/signoff/tabor_pba
 
-# Top synthesis and its early sign-off on the netlist
+# Top synthesis
 check flow_top_synth make top-synth
-check early_top signoff run signoff/tabor_pba.toml --early build/tabor_pba/synth.v --out build/signoff/tabor_pba.early
 
 # Partition flow, its floorplan targets and its early sign-off
 wait "$flow_job"
@@ -53,6 +52,9 @@ check flow_partition bash -c "tail -n 40 $logs/partition_make.log; test \"\$(cat
 check floorplan_partition make floorplan-check-partition
 check floorplan_bad_case make floorplan-check-bad
 check early_partition signoff run signoff/pba_partition.toml --early build/pba_partition/place.odb --out build/signoff/pba_partition.early
+
+# Early sign-off of the top's netlist on the partition's abstract
+check early_top signoff run signoff/tabor_pba.toml --early build/tabor_pba/synth.v --out build/signoff/tabor_pba.early
 
 echo "test: failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
