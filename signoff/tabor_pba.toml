@@ -31,11 +31,11 @@ name = "fakeram_256x128"
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
 
-# the hardened partition, from its own flow
+# the hardened partition, from its own flow; its timing views join with the
+# fast and typical abstracts of the next milestone
 [[macro]]
 name = "pba_partition"
 lef = "build/pba_partition/pba_partition.lef"
-lib = { slow = "build/pba_partition/pba_partition.lib" }
 
 # scan
 [[inserted]]
