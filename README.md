@@ -40,11 +40,11 @@ the commit it was built from.
 | Projection lanes | 16 to 32 | 32 | r01, r02 |
 | Partition size | about 26,000 cells | 129,831 cells after synthesis, 134,101 placed (not met) | r06 |
 | Top size | about 14,000 cells | 28,646 cells after synthesis (not met) | r03 |
-| Partition setup at placement | WNS no worse than -62 ps | -11.3 ps (TNS -0.26 ns) | r06 |
-| Top setup at placement | WNS no worse than -62 ps | -137.3 ps on the reset-gated ready and valid ports (not met) | r07 |
-| Partition utilization | 53% | 53.1% (floorplan check) | r06 |
+| Partition setup at placement | WNS no worse than -62 ps | -11.3 ps (TNS -0.26 ns) | r06, RTL a2abb46, flow 5a61ee6 |
+| Top setup at placement | WNS no worse than -62 ps | -137.3 ps on the reset-gated ready and valid ports (not met) | r07, RTL a2abb46, flow 5a61ee6 |
+| Partition utilization | 53% | 53.1% (floorplan check) | r06, flow 5a61ee6 |
 | Outline | 2.5:1, channels at most 12 um | 774.9 x 309.96 um, channels 11.66 um | r07 |
-| SLVT share | at most 32% of cells | 2.9% partition, 0.1% top | r06 |
+| SLVT share | at most 32% of cells | 2.9% partition, 0.1% top | r06, r07 |
 | Mutants | 26 of 30, 14 of 20 control | partition 25/30 and 18/20, top 22/30 and 15/20 (not met) | mutants, a2abb46 |
 | Scan, IR drop, hold, routing, DRC, LVS | see the requirements | not run yet | next milestone |
 
