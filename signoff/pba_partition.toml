@@ -3,7 +3,7 @@ include = "signoff/pba_partition.limits.toml"
 design = "designs/pba_partition.json"
 
 [files]
-synth = "build/pba_partition/synth/netlist.v"
+synth = "build/pba_partition/synth.v"
 odb = "build/pba_partition/final.odb"
 gds = "build/pba_partition/final.gds"
 

@@ -3,7 +3,7 @@ include = "signoff/tabor_pba.limits.toml"
 design = "designs/tabor_pba.json"
 
 [files]
-synth = "build/tabor_pba/synth/netlist.v"
+synth = "build/tabor_pba/synth.v"
 odb = "build/tabor_pba/final.odb"
 gds = "build/tabor_pba/final.gds"
 
