@@ -25,13 +25,13 @@ check() {
   fi
 }
 
-# Sign-off of the function groups, judged from report.json's verdict line
+# Sign-off of some groups; SIGNOFF OPEN and PARTIAL exit 0, FAIL exits 1
 signoff_only() {
   local level=$1 groups=$2 out=$3
   signoff run "signoff/$level.toml" --only "$groups" -j 4 --out "$out"
 }
 
-# Flow through global placement of the partition, in the background
+# Partition flow through detailed placement and its abstract, in the background
 ( make THREADS=8 partition-place partition-abstract > "$logs/partition_make.log" 2>&1; echo $? > "$logs/flow_partition.rc" ) &
 flow_job=$!
 
