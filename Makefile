@@ -88,11 +88,14 @@ $(eval $(call stage,pba_partition,cts,flow/cts.tcl flow/corners.tcl flow/scan_st
 $(eval $(call stage,pba_partition,global_route,flow/global_route.tcl flow/corners.tcl \
   flow/pba_partition_backend.tcl flow/pba_partition.tcl $(PLATFORM_INPUTS) constraints/pba_partition_func.sdc \
   $(PARTITION)/cts.stamp,$(PARTITION)/global_route.odb,$(call openroad_run,pba_partition,global_route)))
-$(eval $(call stage,pba_partition,detail_route,flow/detail_route.tcl flow/pba_partition_backend.tcl \
+$(eval $(call stage,pba_partition,detail_route,flow/detail_route.tcl flow/fill.tcl flow/pba_partition_backend.tcl \
   flow/pba_partition.tcl $(PLATFORM_INPUTS) $(PARTITION)/global_route.stamp,$(PARTITION)/route.odb,\
   $(call openroad_run,pba_partition,detail_route)))
-$(eval $(call stage,pba_partition,final,flow/final.tcl flow/corners.tcl flow/pba_partition_backend.tcl \
+$(eval $(call stage,pba_partition,eco,flow/eco.tcl flow/fill.tcl flow/corners.tcl flow/pba_partition_backend.tcl \
   flow/pba_partition.tcl $(PLATFORM_INPUTS) constraints/pba_partition_func.sdc $(PARTITION)/detail_route.stamp,\
+  $(PARTITION)/eco.odb,$(call openroad_run,pba_partition,eco)))
+$(eval $(call stage,pba_partition,final,flow/final.tcl flow/corners.tcl flow/pba_partition_backend.tcl \
+  flow/pba_partition.tcl $(PLATFORM_INPUTS) constraints/pba_partition_func.sdc $(PARTITION)/eco.stamp,\
   $(PARTITION)/final.spef,$(call openroad_run,pba_partition,final)))
 $(eval $(call stage,pba_partition,gds,flow/gds.py $(PARTITION)/final.stamp,$(PARTITION)/final.gds,\
   $(call gds_run,pba_partition,,)))
@@ -127,10 +130,13 @@ $(eval $(call stage,tabor_pba,cts,flow/cts.tcl flow/corners.tcl flow/scan_stitch
 $(eval $(call stage,tabor_pba,global_route,flow/global_route.tcl flow/corners.tcl flow/tabor_pba_backend.tcl \
   flow/tabor_pba.tcl $(PLATFORM_INPUTS) constraints/tabor_pba_func.sdc $(TOP)/cts.stamp,$(TOP)/global_route.odb,\
   $(call openroad_run,tabor_pba,global_route)))
-$(eval $(call stage,tabor_pba,detail_route,flow/detail_route.tcl flow/tabor_pba_backend.tcl flow/tabor_pba.tcl \
+$(eval $(call stage,tabor_pba,detail_route,flow/detail_route.tcl flow/fill.tcl flow/tabor_pba_backend.tcl flow/tabor_pba.tcl \
   $(PLATFORM_INPUTS) $(TOP)/global_route.stamp,$(TOP)/route.odb,$(call openroad_run,tabor_pba,detail_route)))
+$(eval $(call stage,tabor_pba,eco,flow/eco.tcl flow/fill.tcl flow/corners.tcl flow/tabor_pba_backend.tcl \
+  flow/tabor_pba.tcl $(PLATFORM_INPUTS) constraints/tabor_pba_func.sdc $(TOP)/detail_route.stamp,$(TOP)/eco.odb,\
+  $(call openroad_run,tabor_pba,eco)))
 $(eval $(call stage,tabor_pba,final,flow/final.tcl flow/corners.tcl flow/tabor_pba_backend.tcl flow/tabor_pba.tcl \
-  $(PLATFORM_INPUTS) constraints/tabor_pba_func.sdc $(TOP)/detail_route.stamp,$(TOP)/final.spef,\
+  $(PLATFORM_INPUTS) constraints/tabor_pba_func.sdc $(TOP)/eco.stamp,$(TOP)/final.spef,\
   $(call openroad_run,tabor_pba,final)))
 $(eval $(call stage,tabor_pba,gds,flow/gds.py $(TOP)/final.stamp $(PARTITION)/gds.stamp,$(TOP)/final.gds,\
   $(call gds_run,tabor_pba,$(PARTITION)/final.lef,$(PARTITION)/final.gds)))
@@ -145,10 +151,12 @@ partition-cts: $(PARTITION)/cts.stamp
 partition-cts_views: $(PARTITION)/cts_views.stamp
 partition-global_route: $(PARTITION)/global_route.stamp
 partition-detail_route: $(PARTITION)/detail_route.stamp
+partition-eco: $(PARTITION)/eco.stamp
 partition-final: $(PARTITION)/final.stamp $(PARTITION)/gds.stamp $(PARTITION)/views.stamp
 top-cts: $(TOP)/cts.stamp
 top-global_route: $(TOP)/global_route.stamp
 top-detail_route: $(TOP)/detail_route.stamp
+top-eco: $(TOP)/eco.stamp
 top-final: $(TOP)/final.stamp $(TOP)/gds.stamp
 top-synth: $(TOP)/synth.stamp
 top-floorplan: $(TOP)/floorplan.stamp
@@ -158,8 +166,8 @@ $(foreach level,partition top,$(foreach step,$(STAGES) abstract,$(eval $(step)-$
 partition: partition-place partition-abstract
 top: top-place
 .PHONY: $(foreach level,partition top,$(foreach step,$(STAGES) abstract,$(level)-$(step) $(step)-$(level))) partition-cts \
-  partition-cts_views partition-global_route partition-detail_route partition-final \
-  top-cts top-global_route top-detail_route top-final
+  partition-cts_views partition-global_route partition-detail_route partition-eco partition-final \
+  top-cts top-global_route top-detail_route top-eco top-final
 
 # Floorplan checks of the placed levels, and of a bad case that must fail
 check_run = openroad -python -exit checks/floorplan_check.py

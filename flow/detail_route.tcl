@@ -1,6 +1,7 @@
 # Detailed routing and fill
 
 source flow/$::env(LEVEL)_backend.tcl
+source flow/fill.tcl
 set out $::env(BUILD_DIR)
 set_thread_count $threads
 set start [clock seconds]
@@ -18,13 +19,11 @@ set_routing_layers -signal $min_layer-$max_layer
 detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $detail_route_passes -verbose 1
 puts "detail_route: routed after [expr {[clock seconds] - $start}] s"
 
-# Fill the rows, then check the placement and supplies
+# Fill the rows and reconnect the supplies, then write the checkpoint before
+# the checks, so that a failed check leaves the routed design to inspect
 filler_placement $fill_cells
-check_placement -verbose
 global_connect
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
+write_db $out/route.odb
 
 # Count the router's violations
 set violations 0
@@ -35,5 +34,8 @@ if {[file exists $out/route_drc.rpt]} {
 }
 puts "detail_route: $violations violations after the last pass"
 
-# Write the checkpoint
-write_db $out/route.odb
+# Check the placement and supplies
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}

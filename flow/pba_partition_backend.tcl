@@ -9,8 +9,14 @@ set scan_free_ports {scan_enable}
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Without insertion-delay balancing, the clock gates' subtrees are not pulled
+# early against the free registers: hold at global route went from -628.0 ps
+# to -126.8 ps at SS (run r13)
+set clock_tree_options {-no_insertion_delay}
 set hold_margin 15
 set hold_buffer_percent 20
+# Delay cells for hold repair, which the kit's dont-use list bars
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Global routing. M2 carries most pin access, so it gets the largest cut,
 # which moves long routes up and eases detailed routing.

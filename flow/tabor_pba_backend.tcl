@@ -10,8 +10,13 @@ set scan_free_ports {scan_enable}
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree balances each partition's clock pin by the insertion delay that
+# the partition's view gives
+set clock_tree_options {}
 set hold_margin 15
 set hold_buffer_percent 20
+# Delay cells for hold repair, which the kit's dont-use list bars
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Global routing. M6 and M7 carry the broadcast bus over the partitions.
 set clock_min_layer M4
