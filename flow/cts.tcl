@@ -56,6 +56,7 @@ set_wire_rc -clock -layer M5
 # gates, balanced early against the registers (run r09).
 set sram_clock_pin clk
 set flop_pattern {[DS]DF*_ASAP7_75t_*}
+set clock_gate_pattern {ICG*_ASAP7_75t_*}
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $sram_masters} {
@@ -63,6 +64,20 @@ foreach inst [$block getInsts] {
     lappend sram_clock_pins $pin [$pin getNet]
     $pin disconnect
   }
+}
+
+# Take the level's early clock pins off the clock net too (at the top, each
+# partition's clock mux), to hang them on the tree at the arrival that the
+# partition's insertion delay asks for
+set early_pins {}
+foreach {inst_name pin_name} $early_clock_pins {
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "cts: no early clock cell $inst_name"
+  }
+  set pin [$inst findITerm $pin_name]
+  lappend early_pins $pin
+  $pin disconnect
 }
 
 # Copy clock inverters to their loads, then build the tree with the level's
@@ -75,9 +90,9 @@ progress "clock tree"
 # Hang each SRAM on the nearest leaf net of the ungated register tree, so
 # that it is clocked with the registers around it
 proc ungated_leaf {inst} {
-  # Walk up through the tree's buffers to the clock port; a clock gate or
-  # other cell on the way makes the branch gated
-  global clock_buffers clock_root_buffer
+  # Walk up through buffers (the tree's, and those that its wire repair
+  # adds) to the clock port; a clock gate or other cell on the way makes the
+  # branch gated
   while {1} {
     set net NULL
     foreach term [$inst getITerms] {
@@ -97,8 +112,7 @@ proc ungated_leaf {inst} {
       return 0
     }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {$master ni $clock_buffers && $master ne $clock_root_buffer} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
       return 0
     }
   }
@@ -144,6 +158,156 @@ foreach {pin old_net} $sram_clock_pins {
   $pin connect $best
   puts [format "cts: %s clock on %s, %.1f um from its driver" [[$pin getInst] getName] \
     [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Clock arrival at SS on a pin, in ps
+proc clock_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# Mean clock arrival at the register clock pins below a net, walking down
+# through buffers
+proc mean_register_arrival {net} {
+  global flop_pattern
+  set sum 0.0
+  set count 0
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match $flop_pattern $master]} {
+        set sum [expr {$sum + [clock_arrival [$inst getName]/[[$term getMTerm] getName]]}]
+        incr count
+      } elseif {[string match BUF* $master] && [$inst getFirstOutput] ne "NULL" &&
+                [[$inst getFirstOutput] getNet] ne "NULL"} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+    }
+  }
+  return [list $sum $count]
+}
+
+# The latest register arrival that a partition's view gives on its clock pin
+# as a max_clock_tree_path arc
+proc partition_insertion_delay {lib} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  if {![regexp {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
+      $text -> delay]} {
+    error "cts: no max_clock_tree_path arc in $lib"
+  }
+  return $delay
+}
+
+# Reconnect a clock pin to the ungated tree net within reach whose arrival,
+# with the wire to the pin counted at the level's rate, is nearest the target
+proc hang_by_arrival {pin target reach} {
+  global candidates early_wire_ps_per_um
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_cost inf
+  foreach {location net arrival} $candidates {
+    lassign $location x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    if {$distance > $reach} {
+      continue
+    }
+    set cost [expr {abs($arrival + $distance * $early_wire_ps_per_um - $target)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_arrival $arrival
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "cts: no ungated tree net within $reach um of [[$pin getInst] getName], left as built"
+    return
+  }
+  $pin disconnect
+  $pin connect $best
+  puts [format "cts: %s on %s, arrival %.1f ps for a target of %.1f ps, %.1f um away" \
+    [[$pin getInst] getName] [$best getName] $best_arrival $target $best_distance]
+}
+
+# Arrivals on the built tree, and the free registers' mean arrival
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sum 0.0
+set count 0
+foreach {location net} $leaves {
+  lassign [mean_register_arrival $net] leaf_sum leaf_count
+  set sum [expr {$sum + $leaf_sum}]
+  incr count $leaf_count
+}
+set register_arrival [expr {$sum / $count}]
+puts [format "cts: free registers' mean arrival %.1f ps" $register_arrival]
+
+# Candidate nets: the outputs of the ungated tree's buffers. Moved pins slow
+# the subtree below their net (twelve clock gates on one net made it 50 ps
+# slower in the r14 trials), but capping them at two or four a net left twice
+# the hold misses, so there is no cap.
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || ![ungated_leaf $inst]} {
+    continue
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match clknet* [[$output getNet] getName]]} {
+    continue
+  }
+  set net [$output getNet]
+  lappend candidates [$inst getLocation] $net [clock_arrival [$inst getName]/[[$output getMTerm] getName]]
+}
+
+# The tree builder hangs each clock gate at the leaves, and its own subtree
+# then clocks the gated registers about 200 ps after the free ones (run r14).
+# Move each gate up the tree by its subtree's latency, to the earliest net
+# within reach if none is early enough.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+      ![ungated_leaf [$driver getInst]]} {
+    continue
+  }
+  lassign [mean_register_arrival [[$inst findITerm GCLK] getNet]] gated_sum gated_count
+  if {$gated_count == 0} {
+    continue
+  }
+  set gate_arrival [clock_arrival [$inst getName]/CLK]
+  set subtree [expr {$gated_sum / $gated_count - $gate_arrival}]
+  set target [expr {$register_arrival - $subtree}]
+  if {$gate_arrival - $target > $gate_move_threshold_ps} {
+    hang_by_arrival $clock_pin $target $gate_reach_um
+    incr gates_moved
+  }
+}
+puts "cts: $gates_moved clock gates moved up the tree"
+
+# Hang each early clock pin (at the top, each partition's clock mux) where
+# the registers' mean arrival less the partition's insertion delay falls, so
+# that the partition's registers are clocked with the top's
+if {[llength $early_pins] > 0} {
+  set insertion [partition_insertion_delay [lindex $block_libs 0]]
+  set target [expr {$register_arrival - $insertion}]
+  puts [format "cts: partition insertion delay %.1f ps, target %.1f ps" $insertion $target]
+  foreach pin $early_pins {
+    hang_by_arrival $pin $target inf
+  }
 }
 
 # Legalize the tree's buffers

@@ -13,6 +13,15 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # early against the free registers: hold at global route went from -628.0 ps
 # to -126.8 ps at SS (run r13)
 set clock_tree_options {-no_insertion_delay}
+# Clock gates move up the tree when they would clock their registers more
+# than the threshold late, to a net within reach (flow/cts.tcl), and the wire
+# to a moved pin counts at the given delay for each micrometre. Before repair
+# this took the partition's hold misses from 8,493 endpoints and -172.3 ns to
+# 5,237 and -40.3 ns at SS (r14 trials).
+set gate_move_threshold_ps 20
+set gate_reach_um 40
+set early_wire_ps_per_um 0.2
+set early_clock_pins {}
 set hold_margin 15
 set hold_buffer_percent 20
 # Delay cells for hold repair, which the kit's dont-use list bars

@@ -10,9 +10,25 @@ set scan_free_ports {scan_enable}
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# The tree balances each partition's clock pin by the insertion delay that
-# the partition's view gives
-set clock_tree_options {}
+# The tree builder balanced the partition clock muxes, the staging SRAMs
+# and the clock gates as one macro tree with insertion delay, and padded it
+# with chains of delay buffers (run r11; 7,101 of them in the r14 trial).
+# The tree is built without that, and each partition's clock mux is hung on
+# the tree afterwards where its arrival meets the registers' less the
+# partition's insertion delay (flow/cts.tcl).
+set clock_tree_options {-no_insertion_delay}
+# Clock gates move up the tree when they would clock their registers more
+# than the threshold late, to a net within reach (flow/cts.tcl), and the wire
+# to a moved pin counts at the given delay for each micrometre. Before repair
+# this took the partition's hold misses from 8,493 endpoints and -172.3 ns to
+# 5,237 and -40.3 ns at SS (r14 trials).
+set gate_move_threshold_ps 20
+set gate_reach_um 40
+set early_clock_pins {}
+foreach partition {0 1 2 3} {
+  lappend early_clock_pins "g_partition_clock\\\[$partition\\\].u_partition_clock_mux.u_mux" A1
+}
+set early_wire_ps_per_um 0.2
 set hold_margin 15
 set hold_buffer_percent 20
 # Delay cells for hold repair, which the kit's dont-use list bars
