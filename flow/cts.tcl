@@ -308,6 +308,9 @@ if {[llength $early_pins] > 0} {
   foreach pin $early_pins {
     hang_by_arrival $pin $target inf
   }
+  # Buffer the long wires to the hung pins, which ran up to 410 um across the
+  # top unbuffered in the r14 top trial (setup -2,382 ps)
+  repair_clock_nets
 }
 
 # Legalize the tree's buffers
