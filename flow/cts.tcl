@@ -309,7 +309,9 @@ if {[llength $early_pins] > 0} {
     hang_by_arrival $pin $target inf
   }
   # Buffer the long wires to the hung pins, which ran up to 410 um across the
-  # top unbuffered in the r14 top trial (setup -2,382 ps)
+  # top unbuffered in the r14 top trial (setup -2,382 ps). The repair needs
+  # the estimate of the changed nets.
+  estimate_parasitics -placement
   repair_clock_nets
 }
 

@@ -65,11 +65,16 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair setup, then hold within the level's budget, on extracted parasitics
+# Repair setup, then hold within the level's budget, on extracted
+# parasitics, in the steps that the level allows
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin 0
-repair_hold_within_budget eco
+if {"setup" in $eco_repairs} {
+  repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin 0
+}
+if {"hold" in $eco_repairs} {
+  repair_hold_within_budget eco
+}
 detailed_placement
 check_placement -verbose
 progress "repair"

@@ -45,3 +45,6 @@ set global_route_repairs {design setup}
 
 # Detailed routing passes (the router's default)
 set detail_route_passes 64
+
+# Repairs in the ECO on the routed top
+set eco_repairs {setup hold}
