@@ -54,3 +54,20 @@ proc repair_hold_within_budget {stage} {
     puts "$stage: hold repair stopped: $message"
   }
 }
+
+# Leave the scan enable free, so that shift paths get hold repair at the
+# core clock, while sign-off holds the enable in each mode. A level may also
+# take its scan inputs out of the flow's setup timing: with the enable free
+# the flow times them at the core clock, but in func mode the enable is held
+# at 0 and the paths from the scan inputs end at scan data pins that no
+# register selects, and shift mode times them at the shift clock (run r16).
+# This is the flow's timing only; sign-off reads the modes' own SDC.
+proc free_scan_ports {} {
+  global scan_free_ports scan_setup_free_inputs
+  foreach port $scan_free_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  if {[info exists scan_setup_free_inputs]} {
+    set_false_path -setup -from [get_ports $scan_setup_free_inputs]
+  }
+}

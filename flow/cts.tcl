@@ -41,12 +41,8 @@ if {$scan_partition_report ne ""} {
 source flow/scan_stitch.tcl
 progress "scan stitching"
 
-# Time the scan paths too. The flow leaves the scan enable free, so shift
-# paths get hold repair at the core clock, while sign-off holds the enable in
-# each mode.
-foreach port $scan_free_ports {
-  unset_case_analysis [get_ports $port]
-}
+# Time the scan paths too (flow/corners.tcl)
+free_scan_ports
 
 # Estimate clock wires on M5, whose resistance the tree mostly sees
 set_wire_rc -clock -layer M5
@@ -322,9 +318,7 @@ progress "clock tree legalization"
 # Take the port budgets from the built tree's mean arrival
 set ::clock_tree_built 1
 read_constraints func
-foreach port $scan_free_ports {
-  unset_case_analysis [get_ports $port]
-}
+free_scan_ports
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1

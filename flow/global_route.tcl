@@ -17,9 +17,7 @@ read_corner_views $block_lefs $block_libs $block_fast_libs
 read_db $out/cts.odb
 set ::clock_tree_built 1
 read_constraints func
-foreach port $scan_free_ports {
-  unset_case_analysis [get_ports $port]
-}
+free_scan_ports
 set_propagated_clock [all_clocks]
 source $rc_script
 set_wire_rc -clock -layer M5

@@ -6,6 +6,10 @@ source flow/tabor_pba.tcl
 # segments from the partition's own chain report.
 set scan_partition_report $partition_dir/scan_chains.txt
 set scan_free_ports {scan_enable}
+# Scan inputs out of the flow's setup timing (flow/corners.tcl): from the
+# north edge they cannot reach the registers that begin the chains within
+# the core clock, which drew the setup repair in the r16 trial
+set scan_setup_free_inputs {scan_in*}
 
 # Clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
