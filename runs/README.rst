@@ -152,3 +152,33 @@ folder.
      - not read
      - not routed
      - skew at the tree 230.0 ps against 287.8 in r09
+   * - r14
+     - 840bcdd
+     - pba_partition, gates moved up the tree, SRAMs on the register tree
+     - placement (repeat of r06), scan stitching, clock tree
+     - -44.3
+     - -2.38
+     - -50.1 (FF), -31.7 (SS)
+     - not routed
+     - not routed
+     - 27,758 um² of cells, 58%, 16,506 hold buffers
+   * - r15
+     - 840bcdd on r14
+     - pba_partition, no repair at global route
+     - global route
+     - -735.0
+     - -296.96
+     - -50.6 (FF), -26.7 (SS)
+     - 0 (after 26 extra iterations)
+     - not routed
+     - 1,094,214 um of global routes, M3 56% used
+   * - r16
+     - 667832c, trial on r09's tree-stage views
+     - tabor_pba, tree trial
+     - clock tree
+     - -1,141.3 (scan inputs)
+     - -5.30
+     - -77.1
+     - not routed
+     - not routed
+     - 8,921 hold buffers, out of budget
