@@ -42,6 +42,13 @@ proc extract {} {
     read_spef -corner $corner $out/eco.spef
   }
 }
+# A level without ECO repairs passes the routed design on unchanged; the
+# final stage extracts and reports it
+if {[llength $eco_repairs] == 0} {
+  puts "eco: no repairs at this level, routed design passed on"
+  write_db $out/eco.odb
+  exit
+}
 extract
 report_corner_slack "eco before repair"
 progress "extraction"

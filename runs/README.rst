@@ -182,3 +182,13 @@ folder.
      - not routed
      - not routed
      - 8,921 hold buffers, out of budget
+   * - r17
+     - 4bfbbc7, partition views of r14 after its tree
+     - tabor_pba
+     - placement, scan stitching, clock tree
+     - 11.1
+     - 0.00
+     - -74.2 (FF), -63.5 (SS)
+     - not routed
+     - not routed
+     - 5,468 hold buffers, 87% of the core
