@@ -19,8 +19,10 @@ set_routing_layers -signal $min_layer-$max_layer
 detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter $detail_route_passes -verbose 1
 puts "detail_route: routed after [expr {[clock seconds] - $start}] s"
 
-# Fill the rows and reconnect the supplies, then write the checkpoint before
-# the checks, so that a failed check leaves the routed design to inspect
+# Write the routed design at once, so that a later failure keeps it (run r18
+# lost a routing of 1 h 42 min to a filler error), then fill the rows,
+# reconnect the supplies and write the checkpoint again before the checks
+write_db $out/route.odb
 filler_placement $fill_cells
 global_connect
 write_db $out/route.odb

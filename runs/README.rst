@@ -192,3 +192,13 @@ folder.
      - not routed
      - not routed
      - 5,468 hold buffers, 87% of the core
+   * - r18
+     - a362104 on r15
+     - pba_partition
+     - detailed route, 20 passes (database lost in the fill step)
+     - -735.0 at global route
+     - -296.96 at global route
+     - -50.6 at global route
+     - 0
+     - 6 after 20 passes (34,137 after the first)
+     - 832,839 um of wire, 1,478,029 vias, 1 h 42 min, 44.6 GB
