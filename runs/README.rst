@@ -202,3 +202,13 @@ folder.
      - 0
      - 6 after 20 passes (34,137 after the first)
      - 832,839 um of wire, 1,478,029 vias, 1 h 42 min, 44.6 GB
+   * - r19
+     - 5aabdf8 on r15
+     - pba_partition
+     - detailed route, 20 passes, fill
+     - -735.0 at global route
+     - -296.96 at global route
+     - -50.6 at global route
+     - 0
+     - 6
+     - 832,839 um of wire, 1,478,029 vias, 1 h 37 min, 44.8 GB
