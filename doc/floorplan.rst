@@ -67,6 +67,33 @@ Chain c ends in partition c/4, so the scan_out pins of chains 4p to 4p+3
 stand on the north edge above partition p, and the other test pins above
 the east strip.
 
+Clock trees
+-----------
+
+Both levels build their trees with the same stage (flow/cts.tcl), in four
+steps, each from a run:
+
+* The tree is built without insertion-delay balancing. With it, the tree
+  builder put the clock gates, SRAMs and, at the top, the partition clock
+  muxes on a macro tree clocked early and padded the registers with delay
+  buffers (r09: gates at 172 ps and registers at 430 ps; r14 top trial:
+  7,101 delay buffers).
+* The SRAMs' clock pins are off the clock net while the tree is built, and
+  then go onto the nearest leaf net of the ungated register tree (r14).
+* Each clock gate is moved up the tree by its own subtree's latency, to the
+  ungated net within 40 um whose arrival is nearest the free registers'
+  mean arrival less that latency. Before repair this took the partition's
+  hold misses from 8,493 endpoints and -172.3 ns to 5,237 and -40.3 ns at SS
+  (r14 trials).
+* At the top, each partition's clock mux comes off the tree while it is
+  built, and is then hung on the ungated net whose arrival is nearest the
+  top registers' mean arrival less the partition's insertion delay, which
+  the partition's SS view gives as its max_clock_tree_path arc. The long
+  wires that this leaves are buffered. The partitions' registers are then
+  clocked with the top's. This step has run on the views of the r09
+  partition only (r16 trial); the top's final run takes the routed
+  partition's views.
+
 Power grid
 ----------
 

@@ -212,3 +212,13 @@ folder.
      - 0
      - 6
      - 832,839 um of wire, 1,478,029 vias, 1 h 37 min, 44.8 GB
+   * - r20
+     - 5aabdf8 on r19
+     - pba_partition
+     - extraction, GDS, views
+     - -689.2
+     - -216.88
+     - -49.2 (FF), -17.4 (SS)
+     - 0
+     - 6 (router)
+     - 27,758 um² of cells, 58%

@@ -13,8 +13,9 @@ accumulate in FP32, and bias and output are BF16. The block is a top level
 
 The design is **not signed off**. The RTL, testbench and both levels are
 at full size. The partition has been taken through scan stitching, its clock
-tree and global routing, and this milestone's first full pass continues
-from there; the open items are listed below.
+tree, global and detailed routing, extraction, GDS and its per-corner views
+(runs r14 to r20), with setup far from met after routing; the top has been
+taken to its clock tree, not routed. The open items are listed below.
 
 ## Documents
 
@@ -51,9 +52,13 @@ the commit it was built from.
 | Outline | 2.5:1, channels at most 12 um | 774.9 x 309.96 um, channels 11.66 um | r08, fb23b41 |
 | SLVT share | at most 32% of cells | 2.9% partition, 0.0% top (placed) | r06 (flow 5a61ee6), r08 (fb23b41) |
 | Scan chains | 16 chains within 5% | 4,486 to 4,487 flops, walked on the written netlists | r11, cdabd27 |
-| Partition setup and hold after the tree | met at SS and FF | setup -18.2 ps at SS, hold -48.6 ps at FF (not met) | r09, flow 8225d17 |
-| Partition and top after global route | no overflow, timing nearly met | no overflow at either level; setup -491 ps and hold -628 ps at the partition (not met) | r10 (flow 8225d17), r11 (cdabd27) |
-| Routing, GDS, sign-off in full, IR drop | see the requirements | in progress, see below | this milestone |
+| Partition setup and hold after the tree | met at SS and FF | setup -44.3 ps at SS, hold -50.1 ps at FF, 16,506 hold buffers (not met) | r14, flow 840bcdd |
+| Partition after global route | no overflow, timing nearly met | no overflow; hold -26.7 ps at SS, -50.6 ps at FF; setup -735.0 ps, TNS -297 ns from detours (not met) | r15, flow 840bcdd |
+| Partition detailed route | no violations | 6 router violations after 20 passes, 832,839 um of wire, 1 h 37 min, 44.8 GB (not met) | r19, 5aabdf8 |
+| Partition after extraction | met at SS and FF | setup -689.2 ps (TNS -216.9 ns) at SS, hold -17.4 ps at SS and -49.2 ps at FF (not met) | r20, 5aabdf8 |
+| Partition die and core | 53% utilization | die 162.4 x 301.3 um, core 160.7 x 300.2 um, 58% of the core after the tree and routing | r20, 5aabdf8 |
+| Top after its tree | met at SS and FF | setup +11.1 ps at SS, hold -63.5 ps at SS and -74.2 ps at FF, on the partition's tree-stage views (not met) | r17, 4bfbbc7 |
+| Top routing, GDS, sign-off in full, IR drop, own checks on final files | see the requirements | not run | open |
 
 ## Tools
 
@@ -69,7 +74,7 @@ tests.
 |---|---|
 | `make test` | the CI run: model and unit tests, the netlist checks' bad inputs, function sign-off with coverage and mutants at both levels, the partition flow through placement, floorplan checks and early sign-off (36 and 44 minutes in two dry runs of this milestone) |
 | `make signoff` | both levels to GDS, the sign-off command in full at each level, then the project's own checks (tests/signoff_all.sh) |
-| `make partition-final` | the partition from synthesis through scan stitching, clock tree, global and detailed routing, extraction, GDS and its views at SS, TT and FF |
+| `make partition-final` | the partition from synthesis through scan stitching, clock tree, global and detailed routing, the timing ECO, extraction, GDS and its views at SS, TT and FF |
 | `make top-final` | the top on the routed partition's views, to GDS (`PARTITION_VIEWS=cts` or `placed` starts it early on the partition's tree-stage or placed views) |
 | `make floorplan-check` | holds both placed levels to the floorplan targets |
 | `make netsim`, `make netsim-bad` | the reset X check, shift simulation and chain walk on the final netlists, and on their bad inputs |
@@ -82,15 +87,24 @@ when the hash of their inputs changes.
 
 ## Open items
 
-- Clock trees at both levels. The tree builder puts the clock gates (and at
-  the top the partition clock muxes and staging SRAMs) on a macro tree and
-  pads the rest with delay buffers. After global routing those buffers'
-  nets detour and the partition's gated registers arrive up to 700 ps late
-  (r10), which costs about 470 ps of setup and 600 ps of hold. The top's
-  registers arrive 1.3 to 1.4 ns after the clock port (r11). This is the
-  first closure item, and repair at global route is off until it is fixed.
-  A trial tree without insertion-delay balancing lost only about 20 ps of
-  hold at global route (r13), and is the next change to the tree stage.
+- Partition setup after routing. The r14 tree meets hold at global route
+  (-26.7 ps at SS, -50.6 ps at FF), but the global router removed its
+  overflow by detours, and setup fell from -44.3 ps after the tree to
+  -735.0 ps with 297 ns of negative slack (r15): a 28 um net read 50.5 fF.
+  M3 carries over half its capacity and M4 under a fifth on the partition's
+  four layers. This is now the first closure item: less demand on M3, or M6
+  for the partition with the top's bus moved up, or a lower utilization.
+  No repair ran at global route or in the ECO in this pass.
+- The partition routes in detail to 6 errors in 20 passes (r18, r19): SRAM
+  `read_data[0]` pins facing the next macro across its keep-out, and the
+  `scan_in[1]` pin against a VDD strap. Detailed routing needs 44.6 GB of
+  the machine's 47, so nothing runs beside it.
+- The top has been taken to its clock tree on the partition's tree-stage
+  views (r17: setup met, hold -74 ps at FF) but not routed: its global and
+  detailed routing, ECO, GDS and its full sign-off on the routed partition's
+  views are open, and with them the flat timing, shift simulation, stagger,
+  clock slew and IR drop checks on final files (these have run only on
+  earlier-stage netlists).
 - Both levels are far above their planned size. The numerics that the
   specification fixes (exact product trees, FP32 accumulation, two pv banks)
   need about 17,000 flops and 130,000 cells a partition, and the locked cell
@@ -98,11 +112,13 @@ when the hash of their inputs changes.
 - Partition mutants are at 25 of 30. The survivors are argued in
   signoff/pending; the tool's proofs did not finish on them.
 - The even-key context's first-tile and last-tile registers in
-  `softmax_update` never reach an output (found by two mutants); they are
-  to be removed at the next partition RTL change.
+  `softmax_update` never reach an output (found by two mutants). They stay
+  in the netlist as two flops; they are to be removed at the next partition
+  RTL change, which reruns every partition stage.
 - In the scan modes the stream port gates follow the core reset synchronizer,
   so the stream ports follow `rst_n` three edges late there (doc/interface.rst,
   Resets). Not tested.
-- The shift stagger check fails on the partition's tree-stage netlist: one
-  partition's register and SRAM clock arrivals spread about 490 ps at SS.
-- RTL is not frozen.
+- The shift stagger check failed on the r09 partition's tree-stage netlist
+  (about 490 ps of spread inside a partition); it has not run on the r14
+  tree.
+- RTL is not frozen: the sign-off has not yet run in full at either level.
