@@ -222,3 +222,13 @@ folder.
      - 0
      - 6 (router)
      - 27,758 um² of cells, 58%
+   * - r21
+     - 2785460, views of r20
+     - tabor_pba
+     - placement, scan stitching, clock tree
+     - -58.3
+     - -0.24
+     - -123.4 (SS), -103.7 (FF)
+     - not routed
+     - not routed
+     - 8,921 hold buffers, out of budget
