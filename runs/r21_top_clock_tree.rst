@@ -19,6 +19,7 @@ threads, beside the partition's sign-off runs and a CI dry run.
 
 Against r17 on the tree-stage views, hold before repair went from -155.6 to
 -225.1 ps at SS, and repair ran out of its 20% budget again. The routed
-partition's view carries more hold on its inputs than the tree-stage one,
-as the flow's guide warned for views taken before routing. The top's global
+partition's views differ from the tree-stage ones (insertion delay 404.5
+against 372.1 ps), as the sign-off command's closing notes (asap7, at 20,000
+cells and more) describe for a top balanced to tree-stage views. The top's global
 route was started from this result; it and everything after it are open.
