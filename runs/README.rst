@@ -232,3 +232,13 @@ folder.
      - not routed
      - not routed
      - 8,921 hold buffers, out of budget
+   * - r22
+     - 2785460 on r20
+     - pba_partition, sign-off (logic, layout, decks, timing; partial)
+     - sign-off
+     - -689.2 (sign-off, func SS)
+     - -216.9
+     - -49.2 (FF)
+     - n/a
+     - LVS: 1 short; routing and DRC verdicts not read
+     - size, lvs, slack, electrical fail; placement, grid, macros, power, parasitics, corners, structure, equiv, crossings, rtl pass

@@ -57,6 +57,7 @@ the commit it was built from.
 | Partition detailed route | no violations | 6 router violations after 20 passes, 832,839 um of wire, 1 h 37 min, 44.8 GB (not met) | r19, 5aabdf8 |
 | Partition after extraction | met at SS and FF | setup -689.2 ps (TNS -216.9 ns) at SS, hold -17.4 ps at SS and -49.2 ps at FF (not met) | r20, 5aabdf8 |
 | Partition die and core | 53% utilization | die 162.4 x 301.3 um, core 160.7 x 300.2 um, 58% of the core after the tree and routing | r20, 5aabdf8 |
+| Partition sign-off | SIGNOFF PASS | partial run: size, lvs (1 short, VDD to scan_in[2]), slack and electrical fail; placement, grid, macros, power, parasitics, corners, structure, equiv, crossings and rtl pass; routing, drc and ir not read, gatesim not run (not signed off) | r22, 2785460 |
 | Top after its tree | met at SS and FF | setup +11.1 ps at SS, hold -63.5 ps at SS and -74.2 ps at FF, on the partition's tree-stage views (not met) | r17, 4bfbbc7 |
 | Top routing, GDS, sign-off in full, IR drop, own checks on final files | see the requirements | not run | open |
 
