@@ -225,11 +225,11 @@ folder.
    * - r21
      - 2785460, views of r20
      - tabor_pba
-     - placement, scan stitching, clock tree
-     - -58.3
-     - -0.24
-     - -123.4 (SS), -103.7 (FF)
-     - not routed
+     - placement, scan stitching, clock tree, global route
+     - 7.2 at global route (-58.3 at the tree)
+     - 0.00 at global route
+     - -149.5 (SS), -144.2 (FF) at global route
+     - 0
      - not routed
      - 8,921 hold buffers, out of budget
    * - r22

@@ -22,4 +22,12 @@ Against r17 on the tree-stage views, hold before repair went from -155.6 to
 partition's views differ from the tree-stage ones (insertion delay 404.5
 against 372.1 ps), as the sign-off command's closing notes (asap7, at 20,000
 cells and more) describe for a top balanced to tree-stage views. The top's global
-route was started from this result; it and everything after it are open.
+route followed (730 s, repair of slew and setup at global route):
+
+    global_route: overflow 0
+    global route: corner ss setup WNS 7.2 ps, TNS 0.0 ps, hold WNS -149.5 ps
+    global route: corner ff setup WNS 278.0 ps, TNS 0.0 ps, hold WNS -144.2 ps
+
+Setup is met at the top with global-route parasitics; hold is not, since
+hold rests on the repair after the tree, which ran out of buffers. Detailed
+routing, the ECO, GDS and the top's sign-off are open.

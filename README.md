@@ -59,6 +59,7 @@ the commit it was built from.
 | Partition die and core | 53% utilization | die 162.4 x 301.3 um, core 160.7 x 300.2 um, 58% of the core after the tree and routing | r20, 5aabdf8 |
 | Partition sign-off | SIGNOFF PASS | partial run: size, lvs (1 short, VDD to scan_in[2]), slack and electrical fail; placement, grid, macros, power, parasitics, corners, structure, equiv, crossings and rtl pass; routing, drc and ir not read, gatesim not run (not signed off) | r22, 2785460 |
 | Top after its tree | met at SS and FF | setup +11.1 ps at SS, hold -63.5 ps at SS and -74.2 ps at FF, on the partition's tree-stage views (not met) | r17, 4bfbbc7 |
+| Top after global route, routed partition's views | no overflow, timing nearly met | no overflow; setup +7.2 ps at SS; hold -149.5 ps at SS, -144.2 ps at FF (not met) | r21, 2785460 |
 | Top routing, GDS, sign-off in full, IR drop, own checks on final files | see the requirements | not run | open |
 
 ## Tools
@@ -100,9 +101,9 @@ when the hash of their inputs changes.
   `read_data[0]` pins facing the next macro across its keep-out, and the
   `scan_in[1]` pin against a VDD strap. Detailed routing needs 44.6 GB of
   the machine's 47, so nothing runs beside it.
-- The top has been taken to its clock tree on the partition's tree-stage
-  views (r17: setup met, hold -74 ps at FF) but not routed: its global and
-  detailed routing, ECO, GDS and its full sign-off on the routed partition's
+- The top has been taken to global route on the routed partition's views
+  (r21: no overflow, setup met, hold -149.5 ps; hold repair after the tree
+  ran out of its 20% budget) but not routed in detail: its detailed routing, ECO, GDS and its full sign-off on the routed partition's
   views are open, and with them the flat timing, shift simulation, stagger,
   clock slew and IR drop checks on final files (these have run only on
   earlier-stage netlists).
