@@ -99,12 +99,14 @@ when the hash of their inputs changes.
   No repair ran at global route or in the ECO in this pass.
 - The partition routes in detail to 6 errors in 20 passes (r18, r19): SRAM
   `read_data[0]` pins facing the next macro across its keep-out, and the
-  `scan_in[1]` pin against a VDD strap. Detailed routing needs 44.6 GB of
+  `scan_in[1]` pin against a VDD strap; sign-off's LVS finds one short,
+  VDD to `scan_in[2]` (r22). The partition's sign-off ran in part (r22):
+  its routing, drc and ir verdicts were not read, and gatesim did not run. Detailed routing needs 44.6 GB of
   the machine's 47, so nothing runs beside it.
 - The top has been taken to global route on the routed partition's views
   (r21: no overflow, setup met, hold -149.5 ps; hold repair after the tree
-  ran out of its 20% budget) but not routed in detail: its detailed routing, ECO, GDS and its full sign-off on the routed partition's
-  views are open, and with them the flat timing, shift simulation, stagger,
+  ran out of its 20% budget) but not routed in detail: its detailed
+  routing, ECO, GDS and its full sign-off are open, and with them the flat timing, shift simulation, stagger,
   clock slew and IR drop checks on final files (these have run only on
   earlier-stage netlists).
 - Both levels are far above their planned size. The numerics that the
