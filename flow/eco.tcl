@@ -14,6 +14,14 @@ proc progress {step} {
   puts "eco: $step after [expr {[clock seconds] - $start}] s"
 }
 
+# A level without ECO repairs passes the routed design on unchanged, without
+# reading any views; the final stage extracts and reports it
+if {[llength $eco_repairs] == 0} {
+  file copy -force $out/route.odb $out/eco.odb
+  puts "eco: no repairs at this level, routed design passed on"
+  exit
+}
+
 # Read the routed design at both corners, with the scan enable free as in
 # the tree stage
 read_corner_views $block_lefs $block_libs $block_fast_libs
@@ -41,13 +49,6 @@ proc extract {} {
   foreach corner {ss ff} {
     read_spef -corner $corner $out/eco.spef
   }
-}
-# A level without ECO repairs passes the routed design on unchanged; the
-# final stage extracts and reports it
-if {[llength $eco_repairs] == 0} {
-  puts "eco: no repairs at this level, routed design passed on"
-  write_db $out/eco.odb
-  exit
 }
 extract
 report_corner_slack "eco before repair"
