@@ -90,9 +90,9 @@ steps, each from a run:
   top registers' mean arrival less the partition's insertion delay, which
   the partition's SS view gives as its max_clock_tree_path arc. The long
   wires that this leaves are buffered. The partitions' registers are then
-  clocked with the top's. This step has run on the views of the r09
-  partition only (r16 trial); the top's final run takes the routed
-  partition's views.
+  clocked with the top's. This step ran on the r09 tree-stage views (r16
+  trial), the r14 tree-stage views (r17) and the routed r20 partition's
+  views (r21); in r21 the top's hold repair ran out of its budget.
 
 Power grid
 ----------

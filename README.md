@@ -15,7 +15,8 @@ The design is **not signed off**. The RTL, testbench and both levels are
 at full size. The partition has been taken through scan stitching, its clock
 tree, global and detailed routing, extraction, GDS and its per-corner views
 (runs r14 to r20), with setup far from met after routing; the top has been
-taken to its clock tree, not routed. The open items are listed below.
+taken to global route on the routed partition's views (r21), not routed in
+detail. The open items are listed below.
 
 ## Documents
 
@@ -101,14 +102,15 @@ when the hash of their inputs changes.
   `read_data[0]` pins facing the next macro across its keep-out, and the
   `scan_in[1]` pin against a VDD strap; sign-off's LVS finds one short,
   VDD to `scan_in[2]` (r22). The partition's sign-off ran in part (r22):
-  its routing, drc and ir verdicts were not read, and gatesim did not run. Detailed routing needs 44.6 GB of
-  the machine's 47, so nothing runs beside it.
+  its routing, drc and ir verdicts were not read, and gatesim did not run.
+  Detailed routing needs 44.6 GB of the machine's 47, so nothing runs
+  beside it.
 - The top has been taken to global route on the routed partition's views
   (r21: no overflow, setup met, hold -149.5 ps; hold repair after the tree
   ran out of its 20% budget) but not routed in detail: its detailed
-  routing, ECO, GDS and its full sign-off are open, and with them the flat timing, shift simulation, stagger,
-  clock slew and IR drop checks on final files (these have run only on
-  earlier-stage netlists).
+  routing, ECO, GDS and its full sign-off are open, and with them the flat
+  timing, shift simulation, stagger, clock slew and IR drop checks on final
+  files (these have run only on earlier-stage netlists).
 - Both levels are far above their planned size. The numerics that the
   specification fixes (exact product trees, FP32 accumulation, two pv banks)
   need about 17,000 flops and 130,000 cells a partition, and the locked cell
