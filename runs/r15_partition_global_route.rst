@@ -33,3 +33,7 @@ lower utilization.
 
 The partition went on to detailed routing from this result, for the first
 full pass to GDS and sign-off, without repair.
+
+No picture was drawn of this database; the partition's floorplan is the one
+in the r20 picture, and the cause was read from the router's layer table and
+the path report above, not from a congestion map.

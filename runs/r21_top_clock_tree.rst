@@ -31,3 +31,9 @@ route followed (730 s, repair of slew and setup at global route):
 Setup is met at the top with global-route parasitics; hold is not, since
 hold rests on the repair after the tree, which ran out of buffers. Detailed
 routing, the ECO, GDS and the top's sign-off are open.
+
+The picture is drawn from a DEF written from the top's global-route
+database (cells in blue, the four partitions and the staging SRAMs in
+orange): the strips and the bus stages in the channels.
+
+.. image:: images/r21_tabor_pba_global_route.png
