@@ -137,6 +137,28 @@ for term in block.getBTerms():
         if box.getTechLayer().getRoutingLevel() > max_level:
             fail(f"pin {name} is on {box.getTechLayer().getName()}, above {settings['max_layer']}")
 
+# Pins clear of the supply straps on their layer, which reach the die edge
+PIN_STRAP_CLEARANCE = 0.048
+straps = []
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for swire in net.getSWires():
+        for wire in swire.getWires():
+            if not wire.isVia():
+                straps.append((net.getName(), wire.getTechLayer().getName(), wire))
+clearance = round(PIN_STRAP_CLEARANCE * dbu)
+for term in block.getBTerms():
+    if term.getSigType() in ("POWER", "GROUND"):
+        continue
+    for box in [box for pin in term.getBPins() for box in pin.getBoxes()]:
+        layer = box.getTechLayer().getName()
+        for net_name, strap_layer, wire in straps:
+            if strap_layer == layer and box.xMin() < wire.xMax() + clearance and \
+                    wire.xMin() - clearance < box.xMax() and box.yMin() < wire.yMax() + clearance and \
+                    wire.yMin() - clearance < box.yMax():
+                fail(f"pin {term.getName()} is within {PIN_STRAP_CLEARANCE} um of a {net_name} strap on {layer}")
+
 # Keep-outs: no row within the halo of a macro, and a blockage on each SRAM pin edge
 halo = round(settings["macro_halo"] * dbu)
 pin_halo = round(settings["macro_pin_halo"] * dbu)

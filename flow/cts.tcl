@@ -304,9 +304,12 @@ if {[llength $early_pins] > 0} {
   foreach pin $early_pins {
     hang_by_arrival $pin $target inf
   }
-  # Buffer the long wires to the hung pins, which ran up to 410 um across the
-  # top unbuffered in the r14 top trial (setup -2,382 ps). The repair needs
-  # the estimate of the changed nets.
+}
+
+# Buffer the long wires to the moved and hung pins, which ran up to 410 um
+# across the top unbuffered in the r14 top trial (setup -2,382 ps). The
+# repair needs the estimate of the changed nets.
+if {$gates_moved > 0 || [llength $early_pins] > 0} {
   estimate_parasitics -placement
   repair_clock_nets
 }

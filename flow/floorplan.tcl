@@ -128,6 +128,26 @@ foreach {group side patterns} $pin_groups {
   }
   set_io_pin_constraint -pin_names $names -region [dict get $sides $side]:[dict get $pin_spans $group]
 }
+# Keep north and south pins off the straps of their own layer, which the grid
+# extends to the die edge. In run r19 a scan pin sat inside a VDD strap, so
+# sign-off's LVS found a short and the router a spacing error.
+if {[dict exists $grid_straps $pin_layer_vertical]} {
+  set strap [dict get $grid_straps $pin_layer_vertical]
+  set strap_width [dict get $strap width]
+  set strap_pair [expr {2 * $strap_width + [dict get $strap spacing]}]
+  set strap_clearance [expr {2 * $track_step}]
+  set core [$block getCoreArea]
+  set core_west [expr {double([$core xMin]) / $dbu}]
+  set core_east [expr {double([$core xMax]) / $dbu}]
+  set strap_x [expr {$core_west + [dict get $strap offset] - $strap_width / 2}]
+  while {$strap_x < $core_east} {
+    foreach edge {top bottom} {
+      lappend pin_exclusions -exclude [format "%s:%.3f-%.3f" $edge \
+        [expr {$strap_x - $strap_clearance}] [expr {$strap_x + $strap_pair + $strap_clearance}]]
+    }
+    set strap_x [expr {$strap_x + [dict get $strap pitch]}]
+  }
+}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks {*}$pin_exclusions
 

@@ -31,7 +31,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 pin_access
 utl::teeStringBegin
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose {*}$global_route_options \
   -congestion_report_file $out/congestion.rpt
 set route_log [utl::teeStringEnd]
 progress "global route"

@@ -43,6 +43,10 @@ set middle_column_edge 0.56
 # Keep-out around every macro, wider on its pin edge for hold buffers
 set macro_halo 1.08
 set macro_pin_halo 4.32
+# Gap between stacked macros. Abutted, the lowest read_data pin of the upper
+# macro had its M4 access against the lower macro's edge, and five such pins
+# were left as spacing errors after detailed routing (run r19).
+set macro_stack_gap 1.152
 
 # Pins by side
 set pin_groups {

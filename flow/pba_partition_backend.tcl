@@ -27,15 +27,22 @@ set hold_buffer_percent 20
 # Delay cells for hold repair, which the kit's dont-use list bars
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# Global routing. M2 carries most pin access, so it gets the largest cut,
-# which moves long routes up and eases detailed routing.
+# Global routing. M2 carries most pin access, so it keeps the largest cut.
+# With cuts of 0.5, 0.3, 0.2 and 0.2 the router needed 26 extra iterations
+# and detoured nets until setup fell to -735 ps (run r15). With the cuts
+# below, and the worst tenth of nets by slack routed first, it needed none,
+# and setup read -343.6 ps on the same tree (run r23). Detailed routing had
+# cleared all but the macro-pin errors by its fifth pass, so it has room
+# for the denser guides.
 set clock_min_layer M4
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1}
+set global_route_options {-critical_nets_percentage 10}
 
-# Repairs at global routing. Setup repair took 30 minutes and hold repair had
-# not finished after 50 minutes on 156,000 cells (run r10), so this pass routes as
-# the tree left it.
-set global_route_repairs {}
+# Repairs at global routing. What the router leaves are long nets with a
+# single distant sink (168 ps of wire on the worst path in run r23), which
+# buffering mends. Hold rests on the repair after the tree, since hold repair
+# had not finished after 50 minutes on 156,000 cells (run r10).
+set global_route_repairs {design setup}
 
 # Detailed routing passes, capped so that a first pass ends within the hour
 set detail_route_passes 20

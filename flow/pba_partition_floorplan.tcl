@@ -26,11 +26,11 @@ set north [expr {$die_height - $core_margin_y}]
 set kv [macros_with_role kv]
 set orient [dict get $macro_roles kv orient]
 lassign [macro_size [lindex $kv 0]] kv_width kv_height
-set upper [snap [expr {$north - 2 * $kv_height}] $track_step]
 set lower [snap_up $south $track_step]
-place_at [lindex $kv 0] $west [expr {$upper + $kv_height}] $orient
+set upper [snap [expr {$north - 2 * $kv_height - $macro_stack_gap}] $track_step]
+place_at [lindex $kv 0] $west [expr {$upper + $kv_height + $macro_stack_gap}] $orient
 place_at [lindex $kv 1] $west $upper $orient
-place_at [lindex $kv 2] $west [expr {$lower + $kv_height}] $orient
+place_at [lindex $kv 2] $west [expr {$lower + $kv_height + $macro_stack_gap}] $orient
 place_at [lindex $kv 3] $west $lower $orient
 
 # Weight between the two bias SRAMs in the middle column, pin edges aligned
@@ -38,28 +38,28 @@ set bias [macros_with_role bias]
 set weight [macros_with_role weight]
 lassign [macro_size [lindex $bias 0]] bias_width bias_height
 lassign [macro_size $weight] weight_width weight_height
-set column_height [expr {2 * $bias_height + $weight_height}]
+set column_height [expr {2 * $bias_height + $weight_height + 2 * $macro_stack_gap}]
 set column_bottom [snap [expr {($die_height - $column_height) / 2}] $track_step]
 set column_edge [snap [expr {$west + $middle_column_edge * $core_width}] $width_step]
 set orient [dict get $macro_roles bias orient]
 place_at [lindex $bias 0] [expr {$column_edge - $bias_width}] $column_bottom $orient
-place_at $weight [expr {$column_edge - $weight_width}] [expr {$column_bottom + $bias_height}] $orient
+place_at $weight [expr {$column_edge - $weight_width}] [expr {$column_bottom + $bias_height + $macro_stack_gap}] $orient
 place_at [lindex $bias 1] [expr {$column_edge - $bias_width}] \
-  [expr {$column_bottom + $bias_height + $weight_height}] $orient
+  [expr {$column_bottom + $bias_height + $weight_height + 2 * $macro_stack_gap}] $orient
 
 # Accumulators on the east edge, centred
 set accumulators [macros_with_role accumulator]
 set orient [dict get $macro_roles accumulator orient]
 lassign [macro_size [lindex $accumulators 0]] accumulator_width accumulator_height
-set accumulator_bottom [snap [expr {($die_height - 2 * $accumulator_height) / 2}] $track_step]
+set accumulator_bottom [snap [expr {($die_height - 2 * $accumulator_height - $macro_stack_gap) / 2}] $track_step]
 set accumulator_x [expr {$east - $accumulator_width}]
 place_at [lindex $accumulators 0] $accumulator_x $accumulator_bottom $orient
-place_at [lindex $accumulators 1] $accumulator_x [expr {$accumulator_bottom + $accumulator_height}] $orient
+place_at [lindex $accumulators 1] $accumulator_x [expr {$accumulator_bottom + $accumulator_height + $macro_stack_gap}] $orient
 
 # Pin spans clear of the macros
 set pin_spans [dict create \
-  bus_in [expr {$lower + 2 * $kv_height + $macro_halo}]-[expr {$upper - $macro_halo}] \
+  bus_in [expr {$lower + 2 * $kv_height + $macro_stack_gap + $macro_halo}]-[expr {$upper - $macro_halo}] \
   bus_out * \
   scan [expr {$west + $kv_width + $macro_pin_halo}]-[expr {$east - $macro_halo}]]
 set pin_exclusions [list -exclude right:[expr {$accumulator_bottom - $macro_halo}]-[expr \
-  {$accumulator_bottom + 2 * $accumulator_height + $macro_halo}]]
+  {$accumulator_bottom + 2 * $accumulator_height + $macro_stack_gap + $macro_halo}]]

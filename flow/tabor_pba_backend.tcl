@@ -27,7 +27,11 @@ set clock_tree_options {-no_insertion_delay}
 # this took the partition's hold misses from 8,493 endpoints and -172.3 ns to
 # 5,237 and -40.3 ns at SS (r14 trials).
 set gate_move_threshold_ps 20
-set gate_reach_um 40
+# The top's tree nets lie in channels and strips far apart. Within 40 um the
+# output FIFO's 32 gates found no net earlier than 690.7 ps against targets
+# near 562 ps, so their registers were clocked about 240 ps after the free
+# ones, the worst hold misses after the tree (run r21).
+set gate_reach_um 120
 set early_clock_pins {}
 foreach partition {0 1 2 3} {
   lappend early_clock_pins "g_partition_clock\\\[$partition\\\].u_partition_clock_mux.u_mux" A1
@@ -41,6 +45,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # Global routing. M6 and M7 carry the broadcast bus over the partitions.
 set clock_min_layer M4
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set global_route_options {}
 
 # Repairs at global routing. Hold repair there had not finished after 40
 # minutes (run r11), for the partition's reason, so hold rests on the repair

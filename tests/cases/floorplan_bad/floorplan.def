@@ -85,6 +85,9 @@ PINS 8 ;
         + LAYER M6 ( -32 -32 ) ( 32 32 )
         + FIXED ( 60000 217080 ) N ;
 END PINS
+SPECIALNETS 1 ;
+    - VDD + ROUTED M5 120 + SHAPE STRIPE ( 77340 0 ) ( 77340 217080 ) + USE POWER ;
+END SPECIALNETS
 NETS 8 ;
     - clk ( PIN clk ) ( u_dot_engine.g_kv\[3\].u_kv.u_macro clk ) ( u_dot_engine.g_kv\[2\].u_kv.u_macro clk ) ( u_dot_engine.g_kv\[1\].u_kv.u_macro clk ) ( u_dot_engine.g_kv\[0\].u_kv.u_macro clk ) ( u_bias_projector.u_weight.u_macro clk ) ( u_bias_projector.g_bias\[1\].u_bias.u_macro clk )
       ( u_bias_projector.g_bias\[0\].u_bias.u_macro clk ) ( u_accumulator_merge.u_accumulator_b.u_macro clk ) ( u_accumulator_merge.u_accumulator_a.u_macro clk ) + USE SIGNAL ;
