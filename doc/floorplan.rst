@@ -41,9 +41,18 @@ stand centred on the east edge beside the merge and the output pins. The
 fakeram pins are on the macro's left edge, so the west and middle columns are
 mirrored (MY) to face their pins east, and the accumulators keep R0 to face
 west. Each macro has a 1.08 um keep-out, widened to 4.32 um on its pin edge
-to leave room for about five hold buffers on each input. The scan pins stand
-on the north edge. The partition routes on M2 to M5 and brings its supply
-pins out on M5.
+to leave room for about five hold buffers on each input. Macros stacked in
+one column stand 1.152 um apart (24 M4 tracks), because the lowest
+read_data pin of an abutted upper macro has its M4 access against the lower
+macro's edge, which left five spacing errors after detailed routing (r19).
+The scan pins stand on the north edge. The partition routes on M2 to M5 and
+brings its supply pins out on M5.
+
+At both levels the pins on the north and south edges are on M5, the layer
+of the grid's vertical straps, which reach the die edge. The pin placer is
+told to keep each pin two tracks clear of every strap pair, since a scan
+pin placed on a VDD strap was an LVS short in r22. The floorplan check
+fails a pin within 0.048 um of a strap on its layer.
 
 Top
 ---
@@ -81,10 +90,13 @@ steps, each from a run:
 * The SRAMs' clock pins are off the clock net while the tree is built, and
   then go onto the nearest leaf net of the ungated register tree (r14).
 * Each clock gate is moved up the tree by its own subtree's latency, to the
-  ungated net within 40 um whose arrival is nearest the free registers'
-  mean arrival less that latency. Before repair this took the partition's
-  hold misses from 8,493 endpoints and -172.3 ns to 5,237 and -40.3 ns at SS
-  (r14 trials).
+  ungated net within reach (40 um in the partition, 120 um at the top)
+  whose arrival is nearest the free registers' mean arrival less that
+  latency. Before repair this took the partition's hold misses from 8,493
+  endpoints and -172.3 ns to 5,237 and -40.3 ns at SS (r14 trials). At the
+  top, 40 um left the output FIFO's 32 gates on a leaf net 130 ps too late
+  (r21), so the top reaches farther. The long wires to moved gates are
+  buffered.
 * At the top, each partition's clock mux comes off the tree while it is
   built, and is then hung on the ungated net whose arrival is nearest the
   top registers' mean arrival less the partition's insertion delay, which
