@@ -71,10 +71,13 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair setup, then hold within the level's budget, on extracted
-# parasitics, in the steps that the level allows
+# Repair slew and capacitance, setup, then hold within the level's budget,
+# on extracted parasitics, in the steps that the level allows
 remove_fillers
 global_route -start_incremental
+if {"design" in $eco_repairs} {
+  repair_design
+}
 if {"setup" in $eco_repairs} {
   repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin 0
 }

@@ -242,3 +242,23 @@ folder.
      - n/a
      - LVS: 1 short; routing and DRC verdicts not read
      - size, lvs, slack, electrical fail; placement, grid, macros, power, parasitics, corners, structure, equiv, crossings, rtl pass
+   * - r23
+     - 840bcdd tree, trial script of 91258d5
+     - pba_partition, global-route trials
+     - global route, no repair
+     - -343.6 with the lower cuts (-735.0 with the r15 cuts)
+     - -65.9 (-297.0)
+     - -65.4 (FF)
+     - 0
+     - not routed
+     - cuts 0.3, 0.2, 0.1, 0.1 against 0.5, 0.3, 0.2, 0.2
+   * - r24
+     - 91258d5
+     - pba_partition
+     - floorplan to global route with repair
+     - -76.6 at global route (-28.7 at the tree)
+     - -5.3
+     - -37.2 (SS), -57.4 (FF)
+     - 0
+     - not yet routed
+     - 57% after the tree, 16,133 hold buffers
