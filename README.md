@@ -53,8 +53,8 @@ the commit it was built from.
 | Outline | 2.5:1, channels at most 12 um | 774.9 x 309.96 um, channels 11.66 um | r08, fb23b41 |
 | SLVT share | at most 32% of cells | 2.9% partition, 0.0% top (placed) | r06 (flow 5a61ee6), r08 (fb23b41) |
 | Scan chains | 16 chains within 5% | 4,486 to 4,487 flops, walked on the written netlists | r11, cdabd27 |
-| Partition setup and hold after the tree | met at SS and FF | setup -44.3 ps at SS, hold -50.1 ps at FF, 16,506 hold buffers (not met) | r14, flow 840bcdd |
-| Partition after global route | no overflow, timing nearly met | no overflow; hold -26.7 ps at SS, -50.6 ps at FF; setup -735.0 ps, TNS -297 ns from detours (not met) | r15, flow 840bcdd |
+| Partition setup and hold after the tree | met at SS and FF | setup -28.7 ps at SS, hold -49.8 ps at FF, 16,133 hold buffers (not met) | r24, 91258d5 |
+| Partition after global route | no overflow, timing nearly met | no overflow; setup -76.6 ps at SS (TNS -5.3 ns) after repair at global route; hold -37.2 ps at SS, -57.4 ps at FF (not met; r15 had -735.0 ps from detours) | r24, 91258d5 |
 | Partition detailed route | no violations | 6 router violations after 20 passes, 832,839 um of wire, 1 h 37 min, 44.8 GB (not met) | r19, 5aabdf8 |
 | Partition after extraction | met at SS and FF | setup -689.2 ps (TNS -216.9 ns) at SS, hold -17.4 ps at SS and -49.2 ps at FF (not met) | r20, 5aabdf8 |
 | Partition die and core | 53% utilization | die 162.4 x 301.3 um, core 160.7 x 300.2 um, 58% of the core after the tree and routing | r20, 5aabdf8 |
