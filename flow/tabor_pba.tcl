@@ -45,6 +45,9 @@ set macro_roles {
 # Keep-out around every macro, wider on an SRAM pin edge for hold buffers
 set macro_halo 1.08
 set macro_pin_halo 4.32
+# Gap between the stacked staging SRAMs. Abutted, the lowest read_data pin of
+# the upper SRAM had its M4 access against the lower one (run r25).
+set macro_stack_gap 1.152
 
 # Pins by side, with the APB port above the west strip and the test port above the east strip
 set pin_groups {

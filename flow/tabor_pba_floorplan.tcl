@@ -35,14 +35,14 @@ lassign [macro_size [lindex $query 0]] sram_width sram_height
 set bottom [snap_up $south $track_step]
 set orient [dict get $macro_roles query_staging orient]
 place_at [lindex $query 0] $west $bottom $orient
-place_at [lindex $query 1] $west [expr {$bottom + $sram_height}] $orient
+place_at [lindex $query 1] $west [expr {$bottom + $sram_height + $macro_stack_gap}] $orient
 set gate [macros_with_role gate_staging]
 set orient [dict get $macro_roles gate_staging orient]
 place_at [lindex $gate 0] [expr {$east - $sram_width}] $bottom $orient
-place_at [lindex $gate 1] [expr {$east - $sram_width}] [expr {$bottom + $sram_height}] $orient
+place_at [lindex $gate 1] [expr {$east - $sram_width}] [expr {$bottom + $sram_height + $macro_stack_gap}] $orient
 
 # Stream pins above the staging SRAMs, APB and test pins above the strips
-set stack_top [expr {$bottom + 2 * $sram_height + $macro_halo}]
+set stack_top [expr {$bottom + 2 * $sram_height + $macro_stack_gap + $macro_halo}]
 set pin_spans [dict create \
   stream_in $stack_top-$die_height \
   stream_out $stack_top-$die_height \
