@@ -262,3 +262,23 @@ folder.
      - 0
      - not yet routed
      - 57% after the tree, 16,133 hold buffers
+   * - r25
+     - 5a00924, views of r20
+     - tabor_pba
+     - detailed route, extraction, GDS (no ECO)
+     - -678.8 (flow's own scan-input timing)
+     - -0.93
+     - -134.4 (SS), -131.5 (FF)
+     - 0
+     - 18 router errors after 64 passes
+     - 87% of the core (cells and partitions)
+   * - r26
+     - 91258d5
+     - pba_partition
+     - detailed route, extraction, GDS, views (no ECO)
+     - -80.9
+     - -5.2
+     - -32.8 (SS), -51.8 (FF)
+     - 0
+     - 0 router errors after 7 passes
+     - 27,893 um² of cells, 58%
