@@ -240,6 +240,18 @@ segments. Every run used 2 threads or fewer.
      - ``cts.v``
      - pass, the same lengths and polarities
      - 395 s build, under 1 s shift
+   * - reset
+     - ``final.v`` of r25
+     - ``final.v`` of r20
+     - pass
+     - 212 s in all
+   * - shift
+     - ``final.v`` of r25
+     - ``final.v`` of r20
+     - no result: the Verilator build was stopped by the kernel for memory
+       while sign-off runs shared the machine
+     - n/a
 
-Both checks take about 6 GB. Neither has been run on ``final.v``, which the
-flow had not written at the time of these runs.
+Both checks took about 6 GB on the earlier netlists. The chain walk
+(``checks/scan_chains.py``) on the r25 and r20 final netlists found 16
+chains of 4,486 to 4,487 flops.

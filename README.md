@@ -9,14 +9,16 @@ accumulate in FP32, and bias and output are BF16. The block is a top level
 (`pba_partition`, four heads each), built in ASAP7 for 800 MHz at SS
 (0.63 V, 100 C).
 
-![Placed partition](runs/images/r06_pba_partition_place.png)
+![Routed top level](runs/images/r25_tabor_pba_final.png)
 
 The design is **not signed off**. The RTL, testbench and both levels are
-at full size. The partition has been taken through scan stitching, its clock
-tree, global and detailed routing, extraction, GDS and its per-corner views
-(runs r14 to r20), with setup far from met after routing; the top has been
-taken to global route on the routed partition's views (r21), not routed in
-detail. The open items are listed below.
+at full size. The partition routes in detail with no errors and has its
+GDS and per-corner views (r26), with setup 80.9 ps short at SS and hold
+not met; its full sign-off run fails on size, slack, electrical, clocks and
+gatesim. The top has been routed, extracted and merged to GDS once, on the
+previous partition views (r25), with 18 router errors and hold not met,
+and has not yet been rebuilt on the r26 views. The open items are listed
+below.
 
 ## Documents
 
@@ -46,7 +48,7 @@ the commit it was built from.
 | Mutants | 26 of 30, 14 of 20 control | top 27/30 and 17/20; partition 25/30 and 18/20 (not met, survivors argued in signoff/pending) | signoff mutants, fb23b41 |
 | Projection lanes | 16 to 32 | 32 | r01, r02 (2fcee12) |
 | Partition size | about 26,000 cells (ceiling 52,000) | 129,831 cells after synthesis, 134,101 placed, about 156,000 after the tree (not met) | r06 (a2abb46), r09 (flow 8225d17) |
-| Top size | about 14,000 cells (ceiling 28,000) | 28,646 cells after synthesis, 30,467 placed (not met) | r03 (2fcee12), r08 (fb23b41) |
+| Top size | about 14,000 cells (ceiling 28,000; sign-off allows 42,000) | 29,595 cells after synthesis by sign-off's count, above the plan but within sign-off's bar | r28, d9d5e17 |
 | Partition setup at placement | WNS no worse than -62 ps | -11.3 ps (TNS -0.26 ns) | r06, RTL a2abb46, flow 5a61ee6 |
 | Top setup at placement | WNS no worse than -62 ps | -7.8 ps (TNS -0.01 ns) | r08, fb23b41 |
 | Partition utilization | 53% | 53.1% placed, 57% after the tree and its hold buffers | r06 (flow 5a61ee6), r09 (flow 8225d17) |
@@ -55,13 +57,20 @@ the commit it was built from.
 | Scan chains | 16 chains within 5% | 4,486 to 4,487 flops, walked on the written netlists | r11, cdabd27 |
 | Partition setup and hold after the tree | met at SS and FF | setup -28.7 ps at SS, hold -49.8 ps at FF, 16,133 hold buffers (not met) | r24, 91258d5 |
 | Partition after global route | no overflow, timing nearly met | no overflow; setup -76.6 ps at SS (TNS -5.3 ns) after repair at global route; hold -37.2 ps at SS, -57.4 ps at FF (not met; r15 had -735.0 ps from detours) | r24, 91258d5 |
-| Partition detailed route | no violations | 6 router violations after 20 passes, 832,839 um of wire, 1 h 37 min, 44.8 GB (not met) | r19, 5aabdf8 |
-| Partition after extraction | met at SS and FF | setup -689.2 ps (TNS -216.9 ns) at SS, hold -17.4 ps at SS and -49.2 ps at FF (not met) | r20, 5aabdf8 |
-| Partition die and core | 53% utilization | die 162.4 x 301.3 um, core 160.7 x 300.2 um, 58% of the core after the tree and routing | r20, 5aabdf8 |
-| Partition sign-off | SIGNOFF PASS | partial run: size, lvs (1 short, VDD to scan_in[2]), slack and electrical fail; placement, grid, macros, power, parasitics, corners, structure, equiv, crossings and rtl pass; routing, drc and ir not read, gatesim not run (not signed off) | r22, 2785460 |
+| Partition detailed route | no violations | no router violations after 7 passes, 814,107 um of wire, 1 h 46 min, 45.6 GB | r26, 91258d5 |
+| Partition after extraction | met at SS and FF | setup -80.9 ps (TNS -5.2 ns) at SS, hold -32.8 ps at SS and -51.8 ps at FF (not met; no ECO repair in this pass) | r26, 91258d5 |
+| Partition die and core | 53% utilization | die 162.4 x 301.3 um, core 160.7 x 300.2 um, 53.1% placed, 58% of the core after the tree and routing | r26, 91258d5 |
+| Partition sign-off | SIGNOFF PASS | full run, SIGNOFF FAIL: gatesim, clocks (one port register 0.7 ps over) and the stale lvs row fail; mutants, size, slack and electrical open; 20 checks pass, among them routing, drc, lvs items, ir, equiv, rtl and crossings (not signed off) | r27 on r26, 9265793 |
 | Top after its tree | met at SS and FF | setup +11.1 ps at SS, hold -63.5 ps at SS and -74.2 ps at FF, on the partition's tree-stage views (not met) | r17, 4bfbbc7 |
 | Top after global route, routed partition's views | no overflow, timing nearly met | no overflow; setup +7.2 ps at SS; hold -149.5 ps at SS, -144.2 ps at FF (not met) | r21, 2785460 |
-| Top routing, GDS, sign-off in full, IR drop, own checks on final files | see the requirements | not run | open |
+| Top detailed route | no violations | 18 router violations after 64 passes (two at the stacked staging SRAMs, sixteen at the partitions' scan pins), 1 h 48 min (not met) | r25 on r20 views, 5a00924 |
+| Top after extraction | met at SS and FF | hold -134.4 ps at SS and -131.5 ps at FF, no ECO repair (not met) | r25 on r20 views, 5a00924 |
+| Top sign-off | SIGNOFF PASS | by group: size, structure, crossings, equiv, placement, grid, macros, power, parasitics, corners, constrained and exceptions pass; rtl, slack, clocks, electrical, sdc and routing fail; ir, drc and lvs unfinished; function group in CI only (not signed off) | r28 on r25, d9d5e17 |
+| Reset X simulation, chain walk | no unknown control output; 16 chains | pass; 16 chains of 4,486 to 4,487 flops, on final netlists | r28 on r25 and r20 |
+| Shift simulation of the final netlists | passes through every chain | no result (the build ran out of memory beside sign-off) | r28 |
+| Flat timing | met in every mode at SS and FF | hold -139.2 ps (func, SS) to -211.1 ps (shift, SS); func at FF did not run (not met) | r28 on r25 and r20 |
+| Shift stagger | 1 ns between domains at SS and FF | 820 to 947 ps between partitions at FF, 924 ps at SS (not met) | r28 on r25 and r20 |
+| Clock slew, IR drop of both workloads | limits of the specification | not finished in this pass | open |
 
 ## Tools
 
@@ -90,31 +99,34 @@ when the hash of their inputs changes.
 
 ## Open items
 
-- Partition setup after routing. The r14 tree meets hold at global route
-  (-26.7 ps at SS, -50.6 ps at FF), but the global router removed its
-  overflow by detours, and setup fell from -44.3 ps after the tree to
-  -735.0 ps with 297 ns of negative slack (r15): a 28 um net read 50.5 fF.
-  M3 carries over half its capacity and M4 under a fifth on the partition's
-  four layers. This is now the first closure item: less demand on M3, or M6
-  for the partition with the top's bus moved up, or a lower utilization.
-  No repair ran at global route or in the ECO in this pass.
-- The partition routes in detail to 6 errors in 20 passes (r18, r19): SRAM
-  `read_data[0]` pins facing the next macro across its keep-out, and the
-  `scan_in[1]` pin against a VDD strap; sign-off's LVS finds one short,
-  VDD to `scan_in[2]` (r22). The partition's sign-off ran in part (r22):
-  its routing, drc and ir verdicts were not read, and gatesim did not run.
-  Detailed routing needs 44.6 GB of the machine's 47, so nothing runs
-  beside it.
-- The top has been taken to global route on the routed partition's views
-  (r21: no overflow, setup met, hold -149.5 ps; hold repair after the tree
-  ran out of its 20% budget) but not routed in detail: its detailed
-  routing, ECO, GDS and its full sign-off are open, and with them the flat
-  timing, shift simulation, stagger, clock slew and IR drop checks on final
-  files (these have run only on earlier-stage netlists).
-- Both levels are far above their planned size. The numerics that the
+- Partition timing after routing. With lower global-route layer cuts and
+  repair at global route, setup after extraction is -80.9 ps at SS with
+  5.2 ns of negative slack (r26, against -689.2 ps in r20), and hold is
+  -32.8 ps at SS and -51.8 ps at FF. The ECO stage is in place but makes no
+  repair at the partition yet; setup, hold and slew repair there is the next
+  step (109 slew pins at SS, worst 0.571 ns). The partition's detailed
+  routing needs 45.6 GB of the machine's 47, so nothing runs beside it.
+- The partition's gatesim fails from random starts at 2 ns on two of the
+  top's RTL assertions (r27); the assertions' guards during reset are the
+  first suspect. One port register is 0.7 ps over the port-skew bar.
+- The top has been routed once, on the r20 partition views (r25): 18
+  router errors (stacked SRAMs and pins on straps, both now fixed in the
+  floorplan but not yet rerun), no ECO, hold -134.4 ps. It has not been
+  rebuilt on the r26 views. Its sign-off by group (r28) fails rtl (2,185
+  registers differ from the RTL in the proof, cause not found), slack,
+  clocks, electrical, sdc (no port budget for the scan ports, whose func
+  delays are the pair port's) and routing; ir, drc and lvs had not finished.
+  The top's clock gates now reach 120 um up the tree, for the output FIFO's
+  gates that r21 left 130 ps late; this is not yet run.
+- The shift stagger fails by up to 180 ps: each partition's shift clock
+  reaches its registers over 180 to 270 ps, and the fixed 1.25 ns step needs
+  that spread under 250 ps (r28). Flat timing fails on hold; its func run at
+  FF and the shift simulation of the final netlists ran out of memory beside
+  sign-off and have no result; clock slew and IR drop did not finish (r28).
+- Both levels are above their planned size. The numerics that the
   specification fixes (exact product trees, FP32 accumulation, two pv banks)
-  need about 17,000 flops and 130,000 cells a partition, and the locked cell
-  ceilings fail at both levels.
+  need about 17,000 flops and 130,000 cells a partition, and the partition
+  fails the locked cell ceiling; the top passes sign-off's bar (r28).
 - Partition mutants are at 25 of 30. The survivors are argued in
   signoff/pending; the tool's proofs did not finish on them.
 - The even-key context's first-tile and last-tile registers in
@@ -124,7 +136,5 @@ when the hash of their inputs changes.
 - In the scan modes the stream port gates follow the core reset synchronizer,
   so the stream ports follow `rst_n` three edges late there (doc/interface.rst,
   Resets). Not tested.
-- The shift stagger check failed on the r09 partition's tree-stage netlist
-  (about 490 ps of spread inside a partition); it has not run on the r14
-  tree.
-- RTL is not frozen: the sign-off has not yet run in full at either level.
+- RTL is not frozen: gatesim and the top's rtl check still point at the
+  RTL or its assertions, and the sign-off has not run in full at the top.
