@@ -7,7 +7,8 @@ uncertainties, with parasitics estimated from placement, or from the global
 routes from the global-route stage on. Hold is the worst hold slack, with
 ideal clocks up to placement and at the worse of SS and FF with the built
 tree after it. A record of each run that decided something is in this
-folder.
+folder. ``runs/signoff.csv`` holds the figures that ``signoff run --record``
+wrote from the last full sign-off run (r27).
 
 .. list-table::
    :header-rows: 1

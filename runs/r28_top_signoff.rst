@@ -35,8 +35,9 @@ Sign-off groups (details in r25 for logic):
        rule-check tiles was stopped by the kernel for memory, so that
        item did not run
 
-The top's ir, drc and lvs checks had not finished when this record was
-written.
+The layout and decks run was stopped by the kernel for memory 13 minutes
+in, beside the partition's sign-off and the flat timing sessions, so the
+top's ir, drc and lvs checks did not run.
 
 The project's checks on the same files:
 

@@ -65,7 +65,7 @@ the commit it was built from.
 | Top after global route, routed partition's views | no overflow, timing nearly met | no overflow; setup +7.2 ps at SS; hold -149.5 ps at SS, -144.2 ps at FF (not met) | r21, 2785460 |
 | Top detailed route | no violations | 18 router violations after 64 passes (two at the stacked staging SRAMs, sixteen at the partitions' scan pins), 1 h 48 min (not met) | r25 on r20 views, 5a00924 |
 | Top after extraction | met at SS and FF | hold -134.4 ps at SS and -131.5 ps at FF, no ECO repair (not met) | r25 on r20 views, 5a00924 |
-| Top sign-off | SIGNOFF PASS | by group: size, structure, crossings, equiv, placement, grid, macros, power, parasitics, corners, constrained and exceptions pass; rtl, slack, clocks, electrical, sdc and routing fail; ir, drc and lvs unfinished; function group in CI only (not signed off) | r28 on r25, d9d5e17 |
+| Top sign-off | SIGNOFF PASS | by group: size, structure, crossings, equiv, placement, grid, macros, power, parasitics, corners, constrained and exceptions pass; rtl, slack, clocks, electrical, sdc and routing fail; ir, drc and lvs did not run (the run ran out of memory beside others); function group in CI only (not signed off) | r28 on r25, d9d5e17 |
 | Reset X simulation, chain walk | no unknown control output; 16 chains | pass; 16 chains of 4,486 to 4,487 flops, on final netlists | r28 on r25 and r20 |
 | Shift simulation of the final netlists | passes through every chain | no result (the build ran out of memory beside sign-off) | r28 |
 | Flat timing | met in every mode at SS and FF | hold -139.2 ps (func, SS) to -211.1 ps (shift, SS); func at FF did not run (not met) | r28 on r25 and r20 |
@@ -115,7 +115,7 @@ when the hash of their inputs changes.
   rebuilt on the r26 views. Its sign-off by group (r28) fails rtl (2,185
   registers differ from the RTL in the proof, cause not found), slack,
   clocks, electrical, sdc (no port budget for the scan ports, whose func
-  delays are the pair port's) and routing; ir, drc and lvs had not finished.
+  delays are the pair port's) and routing; its ir, drc and lvs did not run.
   The top's clock gates now reach 120 um up the tree, for the output FIFO's
   gates that r21 left 130 ps late; this is not yet run.
 - The shift stagger fails by up to 180 ps: each partition's shift clock
