@@ -283,3 +283,23 @@ wrote from the last full sign-off run (r27).
      - 0
      - 0 router errors after 7 passes
      - 27,893 um² of cells, 58%
+   * - r27
+     - 9265793 on r26
+     - pba_partition, sign-off in full
+     - sign-off
+     - -80.9 (sign-off, func SS)
+     - -5.2
+     - -51.8 (FF)
+     - n/a
+     - routing, drc and lvs items pass
+     - SIGNOFF FAIL: gatesim, clocks fail; mutants, size, slack, electrical open; 20 pass
+   * - r28
+     - d9d5e17 on r25
+     - tabor_pba, sign-off by group; own checks on final files
+     - sign-off (logic, timing, part of layout)
+     - -686.6 (func SS, scan input timed at the core clock)
+     - -0.98
+     - -168.0 (capture, SS)
+     - n/a
+     - routing: 10 shorts; drc and lvs not run
+     - flat timing and stagger fail; reset X and chain walk pass; shift simulation no result
