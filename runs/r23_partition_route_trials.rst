@@ -2,8 +2,10 @@ r23: partition global-route trials on the r14 tree
 ==================================================
 
 Run r23 repeated the partition's global route of r15 twice on the same r14
-tree (build of flow commit 840bcdd), with the trial script
-``runs/r23_route_trials.sh``, four threads each, no repair:
+tree (build of flow commit 840bcdd), four threads each, no repair. The
+trials ran from a scratch copy of the Tcl that ``runs/r23_route_trials.sh``
+writes; the committed script was written from it afterwards and has not
+itself been run.
 
 .. list-table::
    :header-rows: 1
