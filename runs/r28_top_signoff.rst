@@ -57,6 +57,10 @@ The project's checks on the same files:
        ps in capture at SS, -152.2 to -153.9 ps at FF; setup -689.2 ps in
        func at SS (the r20 partition's own paths); func at FF was stopped by
        the kernel for memory, so it has no figure
+   * - clock slew
+     - pass: no mode's SDC limits clock-path transition, so no pin is
+       judged; the worst slew read on the 104,388 clock-tree pins is
+       321.0 ps at SS and 299.5 ps at FF (wire9710/A)
    * - shift stagger
      - fail: the earliest register clock of partition 1 is 924 ps after
        partition 0's latest at SS (1 ns needed), and partitions 1 to 3 are
@@ -68,5 +72,4 @@ paths) and agree with sign-off's top-level hold within 5 ps at SS in func;
 the stagger misses come from the spread of each partition's tree, which
 with the fixed 1.25 ns step leaves less than 1 ns between domains. Each
 partition's shift clock must reach its registers within 250 ps. The
-clock slew and IR drop checks had not finished when this record was
-written.
+IR drop check had not finished when this record was written.
