@@ -72,4 +72,15 @@ paths) and agree with sign-off's top-level hold within 5 ps at SS in func;
 the stagger misses come from the spread of each partition's tree, which
 with the fixed 1.25 ns step leaves less than 1 ns between domains. Each
 partition's shift clock must reach its registers within 250 ps. The
-IR drop check had not finished when this record was written.
+IR drop check, with every net at 0.5 toggles a cycle and each SRAM at its
+stated active power (an estimate on abstract SRAMs, TT), gave:
+
+    workload  rail  partition %   top %   sum at 1x   at 1.25x   limit %  result
+    shift     VDD         0.046   1.757       1.803     2.254      3.00  within
+    shift     VSS         0.046   1.643       1.689     2.111      3.00  within
+    func      VDD         0.366   6.971       7.337     9.171      3.00  OVER
+    func      VSS         0.347   6.500       6.847     8.559      3.00  OVER
+
+The functional figure rests on 576 mW (130.8 mW a partition), while
+sign-off's power check read 54.5 mW for the partition on the bench
+workload (r27), so the check is next to be run with the bench's activity.

@@ -71,7 +71,7 @@ the commit it was built from.
 | Flat timing | met in every mode at SS and FF | hold -139.2 ps (func, SS) to -211.1 ps (shift, SS); func at FF did not run (not met) | r28 on r25 and r20 |
 | Shift stagger | 1 ns between domains at SS and FF | 820 to 947 ps between partitions at FF, 924 ps at SS (not met) | r28 on r25 and r20 |
 | Clock slew at every clock-tree pin | the SDC's clock-path limit, if any | pass: no mode's SDC limits clock-path transition, so nothing is judged; worst read 321.0 ps at SS, 299.5 ps at FF over 104,388 pins | r28 on r25 and r20 |
-| IR drop of both workloads | 3% per rail with the 1.25 factor | not finished in this pass | open |
+| IR drop of both workloads | 3% per rail with the 1.25 factor | shift 2.25% (VDD) and 2.11% (VSS), within; func 9.17% and 8.56%, over, on an assumed 0.5 toggles a cycle for every net (576 mW; the partition's bench workload read 54.5 mW in r27), an estimate on abstract SRAMs (not met) | r28 on r25 and r20 |
 
 ## Tools
 
@@ -123,7 +123,9 @@ when the hash of their inputs changes.
   reaches its registers over 180 to 270 ps, and the fixed 1.25 ns step needs
   that spread under 250 ps (r28). Flat timing fails on hold; its func run at
   FF and the shift simulation of the final netlists ran out of memory beside
-  sign-off and have no result; the IR drop check did not finish (r28).
+  sign-off and have no result. IR drop is within 3% for the shift
+  workload and over for the functional one at an assumed 0.5 toggle rate;
+  it has not yet been run with the bench's activity (r28).
 - Both levels are above their planned size. The numerics that the
   specification fixes (exact product trees, FP32 accumulation, two pv banks)
   need about 17,000 flops and 130,000 cells a partition, and the partition
