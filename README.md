@@ -66,12 +66,12 @@ the commit it was built from.
 | Top detailed route | no violations | 18 router violations after 64 passes (two at the stacked staging SRAMs, sixteen at the partitions' scan pins), 1 h 48 min (not met) | r25 on r20 views, 5a00924 |
 | Top after extraction | met at SS and FF | hold -134.4 ps at SS and -131.5 ps at FF, no ECO repair (not met) | r25 on r20 views, 5a00924 |
 | Top sign-off | SIGNOFF PASS | by group: size, structure, crossings, equiv, placement, grid, macros, power, parasitics, corners, constrained and exceptions pass; rtl, slack, clocks, electrical, sdc and routing fail; ir, drc and lvs did not run (the run ran out of memory beside others); function group in CI only (not signed off) | r28 on r25, d9d5e17 |
-| Reset X simulation, chain walk | no unknown control output; 16 chains | pass; 16 chains of 4,486 to 4,487 flops, on final netlists | r28 on r25 and r20 |
-| Shift simulation of the final netlists | passes through every chain | no result (the build ran out of memory beside sign-off) | r28 |
-| Flat timing | met in every mode at SS and FF | hold -139.2 ps (func, SS) to -211.1 ps (shift, SS); func at FF did not run (not met) | r28 on r25 and r20 |
-| Shift stagger | 1 ns between domains at SS and FF | 820 to 947 ps between partitions at FF, 924 ps at SS (not met) | r28 on r25 and r20 |
-| Clock slew at every clock-tree pin | the SDC's clock-path limit, if any | pass: no mode's SDC limits clock-path transition, so nothing is judged; worst read 321.0 ps at SS, 299.5 ps at FF over 104,388 pins | r28 on r25 and r20 |
-| IR drop of both workloads | 3% per rail with the 1.25 factor | shift 2.25% (VDD) and 2.11% (VSS), within; func 9.17% and 8.56%, over, on an assumed 0.5 toggles a cycle for every net (576 mW; the partition's bench workload read 54.5 mW in r27), an estimate on abstract SRAMs (not met) | r28 on r25 and r20 |
+| Reset X simulation, chain walk | no unknown control output; 16 chains | pass; 16 chains of 4,486 to 4,487 flops, on final netlists | r28 on r25 and r20, checks of 5a00924 |
+| Shift simulation of the final netlists | passes through every chain | no result (the build ran out of memory beside sign-off) | r28, checks of 5a00924 |
+| Flat timing | met in every mode at SS and FF | hold -139.2 ps (func, SS) to -211.1 ps (shift, SS); func at FF did not run (not met) | r28 on r25 and r20, checks of 5a00924 |
+| Shift stagger | 1 ns between domains at SS and FF | 820 to 947 ps between partitions at FF, 924 ps at SS (not met) | r28 on r25 and r20, checks of 5a00924 |
+| Clock slew at every clock-tree pin | the SDC's clock-path limit, if any | pass: no mode's SDC limits clock-path transition, so nothing is judged; worst read 321.0 ps at SS, 299.5 ps at FF over 104,388 pins | r28 on r25 and r20, checks of 5a00924 |
+| IR drop of both workloads | 3% per rail with the 1.25 factor | shift 2.25% (VDD) and 2.11% (VSS), within; func 9.17% and 8.56%, over, on an assumed 0.5 toggles a cycle for every net (576 mW; the partition's bench workload read 54.5 mW in r27), an estimate on abstract SRAMs (not met) | r28 on r25 and r20, checks of 5a00924 |
 
 ## Tools
 
