@@ -63,11 +63,17 @@ set stream_outputs [get_ports {pair_ready token_ready out_valid out_first out_da
 set_output_delay {*}$core_outside -max 625 $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
-# Scan ports, idle in this mode, with the stream budgets
-set_input_delay {*}$core_outside -max 560 [get_ports scan_in*]
+# Scan ports, with the specification's 4 ns budget for scan I/O
+set_input_delay {*}$core_outside -max 4000 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 625 [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Scan is idle in this mode: the scan enable is held at 0 (case analysis
+# above), so no scan register selects its scan input, and the scan outputs
+# are read only in shift mode, whose SDC times both at the shift clock. Their
+# setup paths are therefore false here; hold stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # APB port
 set apb_outside [at_mean_arrival apb_clk]

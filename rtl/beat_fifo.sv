@@ -62,9 +62,19 @@ module beat_fifo #(
     end
   end
 
+  // Checks begin once the reset has acted: from power-up the registers hold
+  // any value until the synchronized reset reaches them. Simulation only:
+  // synthesis ignores assertions, and this register then has no load.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the users' flow control
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(push && !pop && count == COUNT_BITS'(DEPTH)))
         else $error("beat FIFO written while full");
       assert (!(pop && count == '0))

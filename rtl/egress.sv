@@ -58,7 +58,7 @@ module egress (
   logic [1:0]   gate_blocks;
   logic         gate_block_written;
   logic         gate_block_read;
-  logic [1:0]   product_valid;
+  logic         product_valid;
   logic [1:0]   product_first;
   logic [127:0] product;
   logic [63:0]  beat;
@@ -223,14 +223,16 @@ module egress (
     assign beat[16 * lane +: 16] = product[32 * lane + 16 +: 16];
   end
 
-  // carry valid and the job's first-beat mark beside the multipliers
+  // carry valid and the job's first-beat mark beside the multipliers. The
+  // landed word's valid (landed_valid) is the first stage of valid, so only
+  // the second is kept here: a register of its own would equal landed_valid.
   always_ff @(posedge clk) begin
     if (clear) begin
-      product_valid <= '0;
+      product_valid <= 1'b0;
       product_first <= '0;
       first_pending <= 1'b1;
     end else begin
-      product_valid <= {product_valid[0], word_valid};
+      product_valid <= landed_valid;
       product_first <= {product_first[0], word_valid && first_pending};
       if (word_valid) begin
         first_pending <= 1'b0;
@@ -269,8 +271,8 @@ module egress (
   // A beat passes straight to the port register when the queue is empty.
   assign out_load = !out_register_valid || out_ready;
   assign fifo_pop = out_load && fifo_count != '0;
-  assign bypass = out_load && fifo_count == '0 && product_valid[1];
-  assign fifo_push = product_valid[1] && !bypass;
+  assign bypass = out_load && fifo_count == '0 && product_valid;
+  assign fifo_push = product_valid && !bypass;
   assign out_take = fifo_pop || bypass;
 
   beat_fifo #(
@@ -336,9 +338,19 @@ module egress (
     end
   end
 
+  // Checks begin once the reset has acted: from power-up the registers hold
+  // any value until the synchronized reset reaches them. Simulation only:
+  // synthesis ignores assertions, and this register then has no load.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the bus and staging rules
   always @(posedge clk) begin
-    if (!clear) begin
+    if (!clear && checks_armed) begin
       assert (!(word_valid && sigmoid_count == '0))
         else $error("output word landed before its sigmoids");
       assert (!(gate_write && gate_read && gate_write_parity == gate_read_parity))

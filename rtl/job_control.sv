@@ -173,9 +173,19 @@ module job_control
   assign weight_data = weight_word[64 * weight_beat +: 64];
   assign weight_tag = {weight_address[5:4], weight_address[3:0], weight_beat, 1'b0, weight_address[7:6], LANE_WEIGHT};
 
+  // Checks begin once the reset has acted: from power-up the registers hold
+  // any value until the synchronized reset reaches them. Simulation only:
+  // synthesis ignores assertions, and this register then has no load.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check that requests come only when the registers allow them
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(start_request && !idle))
         else $error("start request while the core is not idle");
       assert (!(commit_request && (run || commit_waiting || commit_count != '0)))

@@ -28,9 +28,19 @@ module output_stage (
     stage_data <= upstream_data | partition_data;
   end
 
+  // Checks begin once the reset has acted: from power-up the registers hold
+  // any value until the synchronized reset reaches them. Simulation only:
+  // synthesis ignores assertions, and this register then has no load.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check that the grants keep one sender at a time
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(upstream_valid && partition_valid))
         else $error("two partitions drive the output bus");
     end

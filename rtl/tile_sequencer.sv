@@ -394,9 +394,19 @@ module tile_sequencer
   assign query_lane_data = query_beat_half ? staging_word[127:64] : staging_word[63:0];
   assign query_lane_tag = query_beat_tag;
 
+  // Checks begin once the reset has acted: from power-up the registers hold
+  // any value until the synchronized reset reaches them. Simulation only:
+  // synthesis ignores assertions, and this register then has no load.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the staging and admission rules
   always @(posedge clk) begin
-    if (!clear) begin
+    if (!clear && checks_armed) begin
       assert (!(q_write && query_read && q_write_parity == query_parity))
         else $error("Q staging written while the query lane reads it");
       assert (!(issue && head_beat == 4'd0 && count + 5'(beat_valid) < 5'd16))

@@ -72,7 +72,9 @@ module token_ingress
   logic         tile_parity;
   logic         block_parity;
   logic [7:0]   staging_address;
-  logic [7:0]   key_base;
+  // the key vector's base address; vectors lie 12 words apart, so its two
+  // low bits are always 0 and are not stored
+  logic [7:2]   key_base;
   logic         vector_end;
   logic         segment_end;
   logic         segment_end_next;
@@ -132,7 +134,7 @@ module token_ingress
   always_comb begin
     incoming.data = beat_data;
     incoming.kind = phase;
-    incoming.address = phase == KIND_K || phase == KIND_V ? key_base + 8'(word) : staging_address;
+    incoming.address = phase == KIND_K || phase == KIND_V ? {key_base, 2'b00} + 8'(word) : staging_address;
     incoming.part = part;
     incoming.half = word[0];
     incoming.parity = phase == KIND_K || phase == KIND_V ? tile_parity : block_parity;
@@ -173,7 +175,7 @@ module token_ingress
       end
       if (vector_end) begin
         vector <= vector + 1'b1;
-        key_base <= key_base + 8'd12;
+        key_base <= key_base + 6'd3;
       end
       if (segment_end) begin
         vector <= '0;
@@ -298,9 +300,19 @@ module token_ingress
     end
   end
 
+  // Checks begin once the reset has acted: from power-up the registers hold
+  // any value until the synchronized reset reaches them. Simulation only:
+  // synthesis ignores assertions, and this register then has no load.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the buffer rules
   always @(posedge clk) begin
-    if (!clear) begin
+    if (!clear && checks_armed) begin
       assert (!weight_valid)
         else $error("weight beat during a job");
       assert (!(tile_released && tile_credit == 2'd2))

@@ -16,6 +16,14 @@ synth = "build/tabor_pba/synth.v"
 odb = "build/tabor_pba/final.odb"
 gds = "build/tabor_pba/final.gds"
 
+# port budget of the scan ports in functional mode: the specification gives
+# scan I/O 4 ns, as in the test modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # modes
 [[mode]]
 name = "func"
