@@ -91,8 +91,8 @@ $(eval $(call stage,pba_partition,global_route,flow/global_route.tcl flow/corner
 $(eval $(call stage,pba_partition,detail_route,flow/detail_route.tcl flow/fill.tcl flow/pba_partition_backend.tcl \
   flow/pba_partition.tcl $(PLATFORM_INPUTS) $(PARTITION)/global_route.stamp,$(PARTITION)/route.odb,\
   $(call openroad_run,pba_partition,detail_route)))
-$(eval $(call stage,pba_partition,eco,flow/eco.tcl flow/fill.tcl flow/corners.tcl flow/pba_partition_backend.tcl \
-  flow/pba_partition.tcl $(PLATFORM_INPUTS) constraints/pba_partition_func.sdc $(PARTITION)/detail_route.stamp,\
+$(eval $(call stage,pba_partition,eco,flow/eco.tcl flow/pba_partition_eco.tcl flow/fill.tcl flow/corners.tcl \
+  flow/pba_partition_backend.tcl flow/pba_partition.tcl $(PLATFORM_INPUTS) constraints/pba_partition_func.sdc $(PARTITION)/detail_route.stamp,\
   $(PARTITION)/eco.odb,$(call openroad_run,pba_partition,eco)))
 $(eval $(call stage,pba_partition,final,flow/final.tcl flow/corners.tcl flow/pba_partition_backend.tcl \
   flow/pba_partition.tcl $(PLATFORM_INPUTS) constraints/pba_partition_func.sdc $(PARTITION)/eco.stamp,\
@@ -132,8 +132,8 @@ $(eval $(call stage,tabor_pba,global_route,flow/global_route.tcl flow/corners.tc
   $(call openroad_run,tabor_pba,global_route)))
 $(eval $(call stage,tabor_pba,detail_route,flow/detail_route.tcl flow/fill.tcl flow/tabor_pba_backend.tcl flow/tabor_pba.tcl \
   $(PLATFORM_INPUTS) $(TOP)/global_route.stamp,$(TOP)/route.odb,$(call openroad_run,tabor_pba,detail_route)))
-$(eval $(call stage,tabor_pba,eco,flow/eco.tcl flow/fill.tcl flow/corners.tcl flow/tabor_pba_backend.tcl \
-  flow/tabor_pba.tcl $(PLATFORM_INPUTS) constraints/tabor_pba_func.sdc $(TOP)/detail_route.stamp,$(TOP)/eco.odb,\
+$(eval $(call stage,tabor_pba,eco,flow/eco.tcl flow/tabor_pba_eco.tcl flow/fill.tcl flow/corners.tcl \
+  flow/tabor_pba_backend.tcl flow/tabor_pba.tcl $(PLATFORM_INPUTS) constraints/tabor_pba_func.sdc $(TOP)/detail_route.stamp,$(TOP)/eco.odb,\
   $(call openroad_run,tabor_pba,eco)))
 $(eval $(call stage,tabor_pba,final,flow/final.tcl flow/corners.tcl flow/tabor_pba_backend.tcl flow/tabor_pba.tcl \
   $(PLATFORM_INPUTS) constraints/tabor_pba_func.sdc $(TOP)/eco.stamp,$(TOP)/final.spef,\
@@ -205,6 +205,8 @@ netsim-bad:
 	  --out $(BUILD)/netsim/good
 	@if python3 checks/scan_chains.py tests/cases/scan_bad/scan_top.v tests/cases/scan_bad/scan_partition.v; then \
 	  echo "netsim-bad: the bad scan netlist passed the chain check"; exit 1; fi
+	@if python3 checks/scan_chains.py tests/cases/scan_enable_bad/scan_top.v tests/cases/scan_enable_bad/scan_partition.v; then \
+	  echo "netsim-bad: a partition off the scan enable passed the chain check"; exit 1; fi
 	python3 checks/scan_chains.py tests/cases/scan_good/scan_top.v tests/cases/scan_good/scan_partition.v
 	@echo "netsim-bad: every bad input was rejected and the good ones passed"
 

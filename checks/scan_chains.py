@@ -426,11 +426,17 @@ class Checker:
         if missing:
             self.fail(f"{module_name}: {len(missing)} scan flops on no chain (first {missing[0]})")
 
-        # Trace each scan enable back to the port
+        # Trace each scan enable back to the port: every scan flop's, and
+        # every hardened module's scan_enable pin. The functional SDC holds
+        # the port at 0 and takes the scan inputs' setup paths as false, which
+        # stands only if no register can select its scan input then.
         enable_net = netlist.find("scan_enable")
         wrong = []
-        for flop in scan_flops:
-            net = netlist.net(flop, "SE")
+        enable_pins = [(flop, "SE") for flop in scan_flops]
+        enable_pins += [(name, "scan_enable") for name, kind in netlist.kind.items()
+                        if kind == "module" and "scan_enable" in netlist.pins[name]]
+        for flop, pin in enable_pins:
+            net = netlist.net(flop, pin)
             inverted = False
             while net and net != enable_net:
                 source = netlist.driver.get(net)
@@ -442,7 +448,7 @@ class Checker:
             if net is None or inverted:
                 wrong.append(flop)
         if wrong:
-            self.fail(f"{module_name}: {len(wrong)} scan flops with SE off scan_enable (first {wrong[0]})")
+            self.fail(f"{module_name}: {len(wrong)} scan enable pins off scan_enable (first {wrong[0]})")
 
         # Keep segment ends off synchronizer first stages
         for index, segment in enumerate(segments):

@@ -71,7 +71,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # Scan is idle in this mode: the scan enable is held at 0 (case analysis
 # above), so no scan register selects its scan input, and the scan outputs
 # are read only in shift mode, whose SDC times both at the shift clock. Their
-# setup paths are therefore false here; hold stays checked.
+# setup paths are therefore false here; hold stays checked. The proof is the
+# chain check (checks/scan_chains.py, make netsim), which traces the enable
+# of every scan register and of every partition back to the scan_enable port
+# through buffers alone, none inverting.
 set_false_path -setup -from [get_ports scan_in*]
 set_false_path -setup -to [get_ports scan_out*]
 
