@@ -2,6 +2,7 @@
 # route only what the repair touched
 
 source flow/$::env(LEVEL)_backend.tcl
+source flow/$::env(LEVEL)_eco.tcl
 source flow/fill.tcl
 source flow/corners.tcl
 set out $::env(BUILD_DIR)
@@ -71,22 +72,92 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair slew and capacitance, setup, then hold within the level's budget,
-# on extracted parasitics, in the steps that the level allows
+# Each instance's master before repair, so that only new and resized cells
+# move in legalisation
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# An input port that meets logic directly gets a buffer next to it. The
+# flow buffers no ports itself, and repair buffers only the nets that need
+# it, so a few ports reach the routed design unbuffered.
+proc buffer_input_ports {cell} {
+  global block
+  set added 0
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    # Clock ports stay as they are: the tree begins there
+    if {[$port getName] in $clock_ports} {
+      continue
+    }
+    set bare 0
+    foreach term [$net getITerms] {
+      set master [[$term getInst] getMaster]
+      if {![$master isBlock] && ![string match "BUF*" [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set box [$port getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
+        -buffer_name "eco_port_[incr added]"
+      puts "eco: input port [$port getName] buffered"
+    }
+  }
+  return $added
+}
+
+# Repair in the steps that the level allows, on extracted parasitics:
+# port buffers, slew and capacitance, setup, then hold within the level's
+# budget
 remove_fillers
 global_route -start_incremental
+if {"ports" in $eco_repairs} {
+  puts "eco: [buffer_input_ports $eco_port_buffer] input ports buffered"
+}
 if {"design" in $eco_repairs} {
   repair_design
 }
 if {"setup" in $eco_repairs} {
-  repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin 0
+  repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin $eco_setup_margin
 }
 if {"hold" in $eco_repairs} {
   repair_hold_within_budget eco
 }
-detailed_placement
-check_placement -verbose
 progress "repair"
+
+# Legalise with every unchanged cell locked, then unlock them
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked, [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+progress "legalisation"
 
 # Take the wires off every net whose pins changed, so that both routers redo it
 set changed 0

@@ -46,8 +46,3 @@ set global_route_repairs {design setup}
 
 # Detailed routing passes, capped so that a first pass ends within the hour
 set detail_route_passes 20
-
-# Repairs in the ECO on the routed partition. With 297 ns of setup misses
-# at global route (run r15) a setup repair would run for hours, so this pass
-# only extracts, refills and reports.
-set eco_repairs {}

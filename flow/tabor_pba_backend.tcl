@@ -19,7 +19,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # with chains of delay buffers (run r11; 7,101 of them in the r14 trial).
 # The tree is built without that, and each partition's clock mux is hung on
 # the tree afterwards where its arrival meets the registers' less the
-# partition's insertion delay (flow/cts.tcl).
+# partition's insertion delay (flow/cts.tcl). With the muxes and the SRAMs
+# kept off the tree, insertion delay was tried again (run r34): the free
+# registers' mean arrival rose from 643.8 to 845.9 ps and hold before repair
+# from -154.0 to -255.0 ps at SS, so it stays off.
 set clock_tree_options {-no_insertion_delay}
 # Clock gates move up the tree when they would clock their registers more
 # than the threshold late, to a net within reach (flow/cts.tcl), and the wire
@@ -29,9 +32,17 @@ set clock_tree_options {-no_insertion_delay}
 set gate_move_threshold_ps 20
 # The top's tree nets lie in channels and strips far apart. Within 40 um the
 # output FIFO's 32 gates found no net earlier than 690.7 ps against targets
-# near 562 ps, so their registers were clocked about 240 ps after the free
-# ones, the worst hold misses after the tree (run r21).
-set gate_reach_um 120
+# near 562 ps (run r21), and within 120 um only leaf nets, the best at
+# 680.8 ps against targets near 532 ps; hold repair after the tree then
+# stopped at its buffer budget with 8,901 buffers and -147.8 ps left at SS
+# (run r30). Within 400 um they reach the tree's middle levels: hold after
+# repair was -58.0 ps at SS and -72.0 ps at FF with 138 buffers, and setup
+# -0.7 ps (run r31). The wire to a far gate costs more than the 0.2 ps a
+# micrometre counted here (204 ps in the three buffers of a 386 um wire), so
+# the FIFO's registers are still clocked about 180 ps after the free ones;
+# counting 0.5 ps sent the gates to earlier, further nets and left hold at
+# -81.9 ps (run r32).
+set gate_reach_um 400
 set early_clock_pins {}
 foreach partition {0 1 2 3} {
   lappend early_clock_pins "g_partition_clock\\\[$partition\\\].u_partition_clock_mux.u_mux" A1
@@ -55,5 +66,3 @@ set global_route_repairs {design setup}
 # Detailed routing passes (the router's default)
 set detail_route_passes 64
 
-# Repairs in the ECO on the routed top
-set eco_repairs {setup hold}

@@ -1,0 +1,17 @@
+# Partition settings for the ECO on the routed design (flow/eco.tcl). They
+# live apart from the backend settings, so that a change here reruns only
+# the ECO and what follows it.
+
+# Steps, in this order: buffer the ports that meet logic directly,
+# repair slew and capacitance, then setup, then hold. The r26 layout left
+# setup at -80.9 ps on 223 endpoints, hold at -32.8 ps (SS) and -51.8 ps (FF),
+# 109 slew misses at SS and two unbuffered input ports (scan_enable and
+# scan_in[0]) in its sign-off run (r27).
+set eco_repairs {ports design setup hold}
+
+# Setup repair aims this far past zero, since the flow's extraction and
+# sign-off's differ by a few picoseconds
+set eco_setup_margin 10
+
+# Buffer for ports that meet logic directly
+set eco_port_buffer BUFx4_ASAP7_75t_L
