@@ -125,6 +125,11 @@ synchronous to ``pclk``. The two clocks are asynchronous to each other.
      - north
      - scan chain ends
 
+The scan ports have the specification's 4 ns budget for scan I/O in every
+mode. ``scan_out`` is to be sampled only in shift mode; in functional mode
+it shows each chain's last register, and the functional SDC takes its
+setup paths, and those from ``scan_in``, as false.
+
 A transfer takes place on a rising edge of ``clk`` at which both valid and
 ready are high. The block never lowers ``out_valid`` or changes ``out_data``
 while ``out_valid`` is high and ``out_ready`` is low. The upstream must follow

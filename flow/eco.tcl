@@ -151,7 +151,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-puts "eco: [llength $locked] unchanged cells locked, [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added"
+set added_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    incr added_cells
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked, $added_cells cells added"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
