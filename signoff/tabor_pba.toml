@@ -10,6 +10,9 @@ partition_lef = "final.lef"
 partition_slow_lib = "pba_partition_ss.lib"
 partition_typical_lib = "pba_partition_tt.lib"
 partition_fast_lib = "pba_partition_ff.lib"
+# the functional SDC; the early run of the synthesized netlist, which has no
+# scan paths yet, takes the base without the scan paths' exceptions
+func_sdc = "constraints/tabor_pba_func.sdc"
 
 [files]
 synth = "build/tabor_pba/synth.v"
@@ -27,7 +30,7 @@ output_ns = [0.0, 4.0]
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/tabor_pba_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"

@@ -37,9 +37,12 @@ check floorplan_partition make floorplan-check-partition
 check floorplan_bad_case make floorplan-check-bad
 check early_partition signoff run signoff/pba_partition.toml --early build/pba_partition/place.odb --out build/signoff/pba_partition.early
 
-# Early sign-off of the top's netlist on the partition's abstract
+# Early sign-off of the top's netlist on the partition's abstract, with the
+# functional SDC's base: the netlist has no scan paths for the scan ports'
+# exceptions to match
 check early_top signoff run signoff/tabor_pba.toml --early build/tabor_pba/synth.v -D partition_lef=pba_partition.lef \
   -D partition_slow_lib=pba_partition_placed_ss.lib -D partition_typical_lib=pba_partition_placed_tt.lib \
-  -D partition_fast_lib=pba_partition_placed_ff.lib --out build/signoff/tabor_pba.early
+  -D partition_fast_lib=pba_partition_placed_ff.lib -D func_sdc=constraints/tabor_pba_func_base.sdc \
+  --out build/signoff/tabor_pba.early
 
 summary
