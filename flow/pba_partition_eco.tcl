@@ -6,8 +6,12 @@
 # repair slew and capacitance, then setup, then hold. The r26 layout left
 # setup at -80.9 ps on 223 endpoints, hold at -32.8 ps (SS) and -51.8 ps (FF),
 # 109 slew misses at SS and two unbuffered input ports (scan_enable and
-# scan_in[0]) in its sign-off run (r27).
-set eco_repairs {ports design setup hold}
+# scan_in[0]) in its sign-off run (r27). With all four steps (run r29) the
+# repair took setup to -25.5 ps and met hold in the flow's timing, but the
+# incremental global route of the 9,924 changed nets had not ended after
+# 2 h 10 min, and the ECO's detailed routing failed at the top (r35). Until
+# the ECO's routing works, the stage passes the routed design on unchanged.
+set eco_repairs {}
 
 # Setup repair aims this far past zero, since the flow's extraction and
 # sign-off's differ by a few picoseconds

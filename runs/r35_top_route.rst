@@ -45,3 +45,30 @@ ECO (extraction with the kit's rules, then repair):
     [INFO RSZ-0032] Inserted 4221 hold buffers.
     eco: 45690 unchanged cells locked, 4373 cells added
     eco: 7553 nets changed
+
+The ECO's detailed routing of the repaired database failed. Its first pass
+ended with 1,069,980 violations (the full route's first pass had 9,869),
+and the router then stopped on 727 nets with broken connectivity:
+
+    Completing 100% with 1069980 violations.
+    Error: checkConnectivity break, net out_data[5]
+    tabor_pba eco: FAILED
+
+The cause was not found. The ECO's repair steps were then switched off at
+both levels (flow/tabor_pba_eco.tcl, flow/pba_partition_eco.tcl), so that
+the stage passes the routed design on, and the top was extracted and
+written to GDS without them (flow of commit 1d3f0c4):
+
+    eco: no repairs at this level, routed design passed on
+    final: corner ss setup WNS 65.9 ps, TNS 0.0 ps, hold WNS -116.6 ps
+    final: corner ff setup WNS 338.2 ps, TNS 0.0 ps, hold WNS -118.2 ps
+    Design area 207882 um^2 87% utilization.
+
+Hold misses by 116.6 ps at SS and 118.2 ps at FF after extraction, mostly on
+the output FIFO's late-clocked registers; the repair that the ECO would
+have made (4,221 hold buffers) is not in this layout.
+
+The picture is drawn from the final DEF (cells and fillers in blue, the
+partitions and staging SRAMs in orange).
+
+.. image:: images/r35_tabor_pba_final.png

@@ -61,9 +61,11 @@ the commit it was built from.
 | Partition after extraction | met at SS and FF | setup -80.9 ps (TNS -5.2 ns) at SS, hold -32.8 ps at SS and -51.8 ps at FF (not met; no ECO repair in this pass) | r26, 91258d5 |
 | Partition die and core | 53% utilization | die 162.4 x 301.3 um, core 160.7 x 300.2 um, 53.1% placed, 58% of the core after the tree and routing | r26, 91258d5 |
 | Partition sign-off | SIGNOFF PASS | full run, SIGNOFF FAIL: gatesim, clocks (one port register 0.7 ps over) and the stale lvs row fail; mutants, size, slack and electrical open; 20 checks pass, among them routing, drc, lvs items, ir, equiv, rtl and crossings (not signed off) | r27 on r26, 9265793 |
-| Top after its tree | met at SS and FF | setup +11.1 ps at SS, hold -63.5 ps at SS and -74.2 ps at FF, on the partition's tree-stage views (not met) | r17, 4bfbbc7 |
-| Top after global route, routed partition's views | no overflow, timing nearly met | no overflow; setup +7.2 ps at SS; hold -149.5 ps at SS, -144.2 ps at FF (not met) | r21, 2785460 |
-| Top detailed route | no violations | 18 router violations after 64 passes (two at the stacked staging SRAMs, sixteen at the partitions' scan pins), 1 h 48 min (not met) | r25 on r20 views, 5a00924 |
+| Partition gate-level simulation | every bench run from random starts | 18 of 18 items pass on the r20 synthesized and r26 final netlists, once the top's assertions wait for the reset | r36 (signoff --only gatesim), RTL of 15615d7 |
+| Partition ECO | setup and hold met after routing | repair took setup from -80.9 to -25.5 ps at SS and met hold in the flow's timing with 2,861 buffers; the incremental global route had not ended after 2 h 10 min and was stopped, so the partition stays at r26 (not met) | r29 on r26, 58d1c11 |
+| Top after its tree | met at SS and FF | setup -0.7 ps at SS, hold -58.0 ps at SS and -72.0 ps at FF with 138 hold buffers, on the r26 views; the output FIFO's gated registers are clocked about 180 ps after the free ones (not met) | r31 (r35 repeats it), 58d1c11 |
+| Top after global route, routed partition's views | no overflow, timing nearly met | no overflow; setup +5.4 ps at SS; hold -38.8 ps at SS, -81.9 ps at FF | r35 on r26 views, 58d1c11 |
+| Top detailed route | no violations | no router violations after 7 passes, 401,633 vias, 1 h 41 min of routing, 15.1 GB | r35 on r26 views, 58d1c11 |
 | Top after extraction | met at SS and FF | hold -134.4 ps at SS and -131.5 ps at FF, no ECO repair (not met) | r25 on r20 views, 5a00924 |
 | Top sign-off | SIGNOFF PASS | by group: size, structure, crossings, equiv, placement, grid, macros, power, parasitics, corners, constrained and exceptions pass; rtl, slack, clocks, electrical, sdc and routing fail; ir, drc and lvs did not run (the run ran out of memory beside others); function group in CI only (not signed off) | r28 on r25, d9d5e17 |
 | Reset X simulation, chain walk | no unknown control output; 16 chains | pass; 16 chains of 4,486 to 4,487 flops, on final netlists | r28 on r25 and r20, checks of 5a00924 |
