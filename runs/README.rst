@@ -303,3 +303,33 @@ wrote from the last full sign-off run (r27).
      - n/a
      - routing: 10 shorts; drc and lvs not run
      - flat timing and stagger fail; reset X and chain walk pass; shift simulation no result
+   * - r29
+     - 58d1c11 on r26
+     - pba_partition, ECO (ports, slew, setup, hold)
+     - ECO repair; incremental global route stopped after 2 h 10 min
+     - -25.5 (flow's extraction, after repair)
+     - -0.29
+     - met in the flow (2,861 hold buffers)
+     - not reached
+     - n/a
+     - stopped; the partition stays at r26
+   * - r30 to r34
+     - 15615d7 to 58d1c11, views of r26
+     - tabor_pba, tree trials (gate reach, wire cost, taps, insertion delay)
+     - clock tree
+     - -0.7 to -28.5 after repair
+     - n/a
+     - -58.0 (SS, r31) to -281.2 (SS, r33)
+     - n/a
+     - n/a
+     - r31's settings kept (runs/r30_top_clock_tree_trials.rst)
+   * - r35
+     - 58d1c11 (ECO off: 537997c), views of r26
+     - tabor_pba
+     - detailed route, extraction, GDS (ECO routing failed, then off)
+     - +65.9 (after extraction)
+     - 0.00
+     - -116.6 (SS), -118.2 (FF)
+     - 0
+     - 0 router violations after 7 passes
+     - 87% of the core (cells and partitions)

@@ -57,7 +57,7 @@ and the router then stopped on 727 nets with broken connectivity:
 The cause was not found. The ECO's repair steps were then switched off at
 both levels (flow/tabor_pba_eco.tcl, flow/pba_partition_eco.tcl), so that
 the stage passes the routed design on, and the top was extracted and
-written to GDS without them (flow of commit 1d3f0c4):
+written to GDS without them (settings of commit 537997c):
 
     eco: no repairs at this level, routed design passed on
     final: corner ss setup WNS 65.9 ps, TNS 0.0 ps, hold WNS -116.6 ps

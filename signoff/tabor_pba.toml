@@ -90,9 +90,9 @@ reason = "the core's distributed reset, read in the APB domain as a status level
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_registers.weight_word"]
+from = ["u_apb_registers.weight_word", "prdata"]
 to = ["u_partition*.scan_in"]
-reason = "scan path from the APB weight registers into a partition's chain segment; the partition reads its scan input only in shift mode, where one shift clock drives both ends"
+reason = "scan path from the APB domain's registers (the weight registers, or the read data register when stitching by location ends a top segment there) into a partition's chain segment; the partition reads its scan input only in shift mode, whose SDC times the path between the top's and the partition's staggered shift clocks, all from one 10 ns period"
 
 [[crossing]]
 scheme = "qualified"

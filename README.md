@@ -9,16 +9,18 @@ accumulate in FP32, and bias and output are BF16. The block is a top level
 (`pba_partition`, four heads each), built in ASAP7 for 800 MHz at SS
 (0.63 V, 100 C).
 
-![Routed top level](runs/images/r25_tabor_pba_final.png)
+![Routed top level](runs/images/r35_tabor_pba_final.png)
 
 The design is **not signed off**. The RTL, testbench and both levels are
 at full size. The partition routes in detail with no errors and has its
 GDS and per-corner views (r26), with setup 80.9 ps short at SS and hold
-not met; its full sign-off run fails on size, slack, electrical, clocks and
-gatesim. The top has been routed, extracted and merged to GDS once, on the
-previous partition views (r25), with 18 router errors and hold not met,
-and has not yet been rebuilt on the r26 views. The open items are listed
-below.
+not met; its full sign-off run (r27) fails on size, slack, electrical and
+clocks, and its gate-level simulation now passes. The top is routed in
+detail with no errors on the r26 partition views, extracted and merged to
+GDS (r35); its full sign-off run (r37) fails on slack, clocks, electrical,
+constrained and gatesim. The ECO stage's repair works, but its routing did
+not finish at either level, so neither level runs it yet. The open items
+are listed below.
 
 ## Documents
 
