@@ -333,3 +333,33 @@ wrote from the last full sign-off run (r27).
      - 0
      - 0 router violations after 7 passes
      - 87% of the core (cells and partitions)
+   * - r36
+     - 15615d7, on r20/r26 partition netlists and the r30 floorplan
+     - both levels, gatesim (partition) and rtl (top) alone
+     - sign-off checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partition gatesim 18 of 18; top rtl passes
+   * - r37
+     - 6377ffb on r35
+     - tabor_pba, sign-off in full
+     - sign-off
+     - setup met in func; -12.5 (shift, SS)
+     - -0.01
+     - -239.8 (shift and capture, SS); -111.2 (func, SS)
+     - n/a
+     - routing and lvs pass; drc see the record
+     - crossings, constrained, gatesim fail; slack, clocks, electrical open
+   * - r38
+     - checks of 8b4d1f6 on r35 and r26
+     - both levels flat, own checks
+     - own checks
+     - -80.9 (func, SS, flat)
+     - -20.98
+     - -291.4 (shift, SS, flat)
+     - n/a
+     - n/a
+     - chain walk and reset X pass; flat timing and stagger fail

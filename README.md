@@ -68,12 +68,12 @@ the commit it was built from.
 | Top after its tree | met at SS and FF | setup -0.7 ps at SS, hold -58.0 ps at SS and -72.0 ps at FF with 138 hold buffers, on the r26 views; the output FIFO's gated registers are clocked about 180 ps after the free ones (not met) | r31 (r35 repeats it), 58d1c11 |
 | Top after global route, routed partition's views | no overflow, timing nearly met | no overflow; setup +5.4 ps at SS; hold -38.8 ps at SS, -81.9 ps at FF | r35 on r26 views, 58d1c11 |
 | Top detailed route | no violations | no router violations after 7 passes, 401,633 vias, 1 h 41 min of routing, 15.1 GB | r35 on r26 views, 58d1c11 |
-| Top after extraction | met at SS and FF | hold -134.4 ps at SS and -131.5 ps at FF, no ECO repair (not met) | r25 on r20 views, 5a00924 |
-| Top sign-off | SIGNOFF PASS | by group: size, structure, crossings, equiv, placement, grid, macros, power, parasitics, corners, constrained and exceptions pass; rtl, slack, clocks, electrical, sdc and routing fail; ir, drc and lvs did not run (the run ran out of memory beside others); function group in CI only (not signed off) | r28 on r25, d9d5e17 |
-| Reset X simulation, chain walk | no unknown control output; 16 chains | pass; 16 chains of 4,486 to 4,487 flops, on final netlists | r28 on r25 and r20, checks of 5a00924 |
-| Shift simulation of the final netlists | passes through every chain | no result (the build ran out of memory beside sign-off) | r28, checks of 5a00924 |
-| Flat timing | met in every mode at SS and FF | hold -139.2 ps (func, SS) to -211.1 ps (shift, SS); func at FF did not run (not met) | r28 on r25 and r20, checks of 5a00924 |
-| Shift stagger | 1 ns between domains at SS and FF | 820 to 947 ps between partitions at FF, 924 ps at SS (not met) | r28 on r25 and r20, checks of 5a00924 |
+| Top after extraction | met at SS and FF | setup +65.9 ps at SS; hold -116.6 ps at SS and -118.2 ps at FF, no ECO (its routing failed; not met) | r35 on r26 views, 537997c |
+| Top sign-off | SIGNOFF PASS | full run: lock, size, placement, structure, design, equiv, rtl, bench, coverage, grid, parasitics, corners, power, macros, exceptions, sdc, ir, routing and lvs pass; crossings (one scan path, since listed), constrained and gatesim fail; slack, clocks and electrical open; mutants and drc see the record (not signed off) | r37 on r35, 6377ffb |
+| Reset X simulation, chain walk | no unknown control output; 16 chains | pass (0 misses); 16 chains of 4,486 to 4,487 flops, every scan enable traced to its port, on the final netlists | r38 on r35 and r26, checks of 8b4d1f6 |
+| Shift simulation of the final netlists | passes through every chain | not run on the r35 and r26 finals (its Verilator build ran out of memory beside sign-off in r28, and r38 left it out for the same reason) | r28, r38 |
+| Flat timing | met in every mode at SS and FF | all six mode and corner runs finished: setup -80.9 ps in func at SS (the partition's) and -16.3 ps in shift at SS; hold -114.2 ps (func, SS) to -291.4 ps (shift, SS), -148.7 to -192.1 ps at FF (not met) | r38 on r35 and r26, checks of 8b4d1f6 |
+| Shift stagger | 1 ns between domains at SS and FF | at SS 819.4, 927.3, 928.6 and 950.4 ps between domains; at FF 948.2 ps after partition 0, the rest 1,030 ps or more; each partition's registers spread over 230 to 274 ps at SS (not met) | r38 on r35 and r26, checks of 8b4d1f6 |
 | Clock slew at every clock-tree pin | the SDC's clock-path limit, if any | pass: no mode's SDC limits clock-path transition, so nothing is judged; worst read 321.0 ps at SS, 299.5 ps at FF over 104,388 pins | r28 on r25 and r20, checks of 5a00924 |
 | IR drop of both workloads | 3% per rail with the 1.25 factor | shift 2.25% (VDD) and 2.11% (VSS), within; func 9.17% and 8.56%, over, on an assumed 0.5 toggles a cycle for every net (576 mW; the partition's bench workload read 54.5 mW in r27), an estimate on abstract SRAMs (not met) | r28 on r25 and r20, checks of 5a00924 |
 
@@ -104,32 +104,42 @@ when the hash of their inputs changes.
 
 ## Open items
 
-- Partition timing after routing. With lower global-route layer cuts and
-  repair at global route, setup after extraction is -80.9 ps at SS with
-  5.2 ns of negative slack (r26, against -689.2 ps in r20), and hold is
-  -32.8 ps at SS and -51.8 ps at FF. The ECO stage is in place but makes no
-  repair at the partition yet; setup, hold and slew repair there is the next
-  step (109 slew pins at SS, worst 0.571 ns). The partition's detailed
-  routing needs 45.6 GB of the machine's 47, so nothing runs beside it.
-- The partition's gatesim fails from random starts at 2 ns on two of the
-  top's RTL assertions (r27); the assertions' guards during reset are the
-  first suspect. One port register is 0.7 ps over the port-skew bar.
-- The top has been routed once, on the r20 partition views (r25): 18
-  router errors (stacked SRAMs and pins on straps, both now fixed in the
-  floorplan but not yet rerun), no ECO, hold -134.4 ps. It has not been
-  rebuilt on the r26 views. Its sign-off by group (r28) fails rtl (2,185
-  registers differ from the RTL in the proof, cause not found), slack,
-  clocks, electrical, sdc (no port budget for the scan ports, whose func
-  delays are the pair port's) and routing; its ir, drc and lvs did not run.
-  The top's clock gates now reach 120 um up the tree, for the output FIFO's
-  gates that r21 left 130 ps late; this is not yet run.
-- The shift stagger fails by up to 180 ps: each partition's shift clock
-  reaches its registers over 180 to 270 ps, and the fixed 1.25 ns step needs
-  that spread under 250 ps (r28). Flat timing fails on hold; its func run at
-  FF and the shift simulation of the final netlists ran out of memory beside
-  sign-off and have no result. IR drop is within 3% for the shift
-  workload and over for the functional one at an assumed 0.5 toggle rate;
-  it has not yet been run with the bench's activity (r28).
+- The ECO stage. Its repair works: on the r26 partition it took setup
+  from -80.9 to -25.5 ps at SS and met hold in the flow's timing with 2,861
+  buffers (r29), and on the r35 top it buffered 53 ports and met hold with
+  4,221 buffers. Its routing does not: the partition's incremental global
+  route had not ended after 2 h 10 min, and the top's detailed routing of
+  the repaired database ended its first pass with 1,069,980 violations and
+  stopped on 727 broken nets (r35). Until that is found, neither level runs
+  the repair (flow/LEVEL_eco.tcl), so hold, slew and the port buffers stay
+  unrepaired after routing at both levels.
+- Partition timing after routing: setup -80.9 ps at SS with 5.2 ns of
+  negative slack, hold -32.8 ps at SS and -51.8 ps at FF, 109 slew pins
+  (r26, r27). One port register is 0.7 ps over the port-skew bar. The
+  partition's detailed routing needs 45.6 GB of the machine's 47, so
+  nothing runs beside it.
+- The top (r35 on the r26 views, r37): hold -111.2 ps in func at SS, most
+  of it on the output FIFO, whose 32 clock gates find no tree net near
+  their target and clock the FIFO about 180 ps after the free registers
+  (runs/r30_top_clock_tree_trials.rst; a clock buffer of its own for that
+  group is the likely cure, not tried); hold -239.8 ps in the scan modes
+  from presetn; port skew 109.4 ps against 62.5 ps; 68 unbuffered ports;
+  131 slew pins. The scan inputs that begin a chain at an APB register lose
+  their crossing bound to the func SDC's false setup path (constrained).
+- Gate-level simulation at the top takes the partition as its RTL, whose
+  own assertions fire from random starts (softmax_update first). The same
+  wait for the reset that the top's modules now have (15615d7) is needed in
+  the partition's modules; it changes the partition RTL, and the partition
+  is then rebuilt from synthesis (the synthesized netlist was not the same
+  byte for byte when tried).
+- The shift stagger fails: at SS the partitions' shift clocks reach their
+  registers over 230 to 274 ps, and the gaps between domains are 819 to
+  950 ps against 1 ns (r38). The partition's tree has to clock its
+  registers within a narrower window, which means a partition rebuild.
+- Flat timing fails on hold in every mode and corner (r38). The clock slew
+  and IR drop checks were not rerun on r35 (their rows are r28's, on the
+  r25 top), IR drop has not been run with the bench's activity, and the
+  shift simulation of the final netlists has never run to a result.
 - Both levels are above their planned size. The numerics that the
   specification fixes (exact product trees, FP32 accumulation, two pv banks)
   need about 17,000 flops and 130,000 cells a partition, and the partition
@@ -143,5 +153,5 @@ when the hash of their inputs changes.
 - In the scan modes the stream port gates follow the core reset synchronizer,
   so the stream ports follow `rst_n` three edges late there (doc/interface.rst,
   Resets). Not tested.
-- RTL is not frozen: gatesim and the top's rtl check still point at the
-  RTL or its assertions, and the sign-off has not run in full at the top.
+- RTL is not frozen: the partition's assertions need the reset wait, and
+  two dead registers in `softmax_update` are to go at the same change.
