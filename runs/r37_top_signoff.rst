@@ -16,13 +16,14 @@ a CI dry run.
    * - Pass
      - lock, size, placement, structure, design, equiv, bench, grid,
        parasitics, corners, power, coverage, macros, exceptions, ir,
-       routing, lvs
+       routing, lvs, mutants (3,655 s)
    * - Pass but for a stale pending row
      - rtl and sdc (their rows were removed)
    * - Fail
      - crossings (one unlisted scan path, prdata[7] to
-       u_partition1.scan_in[1]; now listed), constrained (1 of 26),
-       gatesim (0 of 18)
+       u_partition1.scan_in[1]; listed since, and a crossings-only rerun
+       with the listing passes 11 of 11), constrained (1 of 26), gatesim
+       (0 of 18)
    * - Open (pending rows)
      - slack (10 of 54 items), clocks (4 of 18), electrical (10 of 19)
    * - Not applicable

@@ -69,7 +69,7 @@ the commit it was built from.
 | Top after global route, routed partition's views | no overflow, timing nearly met | no overflow; setup +5.4 ps at SS; hold -38.8 ps at SS, -81.9 ps at FF | r35 on r26 views, 58d1c11 |
 | Top detailed route | no violations | no router violations after 7 passes, 401,633 vias, 1 h 41 min of routing, 15.1 GB | r35 on r26 views, 58d1c11 |
 | Top after extraction | met at SS and FF | setup +65.9 ps at SS; hold -116.6 ps at SS and -118.2 ps at FF, no ECO (its routing failed; not met) | r35 on r26 views, 537997c |
-| Top sign-off | SIGNOFF PASS | full run: lock, size, placement, structure, design, equiv, rtl, bench, coverage, grid, parasitics, corners, power, macros, exceptions, sdc, ir, routing and lvs pass; crossings (one scan path, since listed), constrained and gatesim fail; slack, clocks and electrical open; mutants and drc see the record (not signed off) | r37 on r35, 6377ffb |
+| Top sign-off | SIGNOFF PASS | full run: lock, size, placement, structure, design, equiv, rtl, bench, coverage, grid, parasitics, corners, power, macros, exceptions, sdc, ir, routing and lvs pass; crossings (one scan path, since listed; passes when rerun alone), constrained and gatesim fail; slack, clocks and electrical open; mutants pass; drc see the record (not signed off) | r37 on r35, 6377ffb |
 | Reset X simulation, chain walk | no unknown control output; 16 chains | pass (0 misses); 16 chains of 4,486 to 4,487 flops, every scan enable traced to its port, on the final netlists | r38 on r35 and r26, checks of 8b4d1f6 |
 | Shift simulation of the final netlists | passes through every chain | not run on the r35 and r26 finals (its Verilator build ran out of memory beside sign-off in r28, and r38 left it out for the same reason) | r28, r38 |
 | Flat timing | met in every mode at SS and FF | all six mode and corner runs finished: setup -80.9 ps in func at SS (the partition's) and -16.3 ps in shift at SS; hold -114.2 ps (func, SS) to -291.4 ps (shift, SS), -148.7 to -192.1 ps at FF (not met) | r38 on r35 and r26, checks of 8b4d1f6 |
@@ -89,7 +89,7 @@ tests.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run: model and unit tests, the netlist checks' bad inputs, function sign-off with coverage and mutants at both levels, the partition flow through placement, floorplan checks and early sign-off (36 and 44 minutes in two dry runs of this milestone) |
+| `make test` | the CI run: model and unit tests, the netlist checks' bad inputs, function sign-off with coverage and mutants at both levels, the partition flow through placement, floorplan checks and early sign-off (30.5 minutes in a dry run on a clean clone of 6377ffb) |
 | `make signoff` | both levels to GDS, the sign-off command in full at each level, then the project's own checks (tests/signoff_all.sh) |
 | `make partition-final` | the partition from synthesis through scan stitching, clock tree, global and detailed routing, the timing ECO, extraction, GDS and its views at SS, TT and FF |
 | `make top-final` | the top on the routed partition's views, to GDS (`PARTITION_VIEWS=cts` or `placed` starts it early on the partition's tree-stage or placed views) |
