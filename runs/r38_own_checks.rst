@@ -50,6 +50,15 @@ time, about 11 GB each; all six ran):
     ff      capture      1638.4         0.0      0      -192.1   -165397.5   3706  missed hold
     flat_timing: FAIL
 
+IR drop, ``python3 checks/ir_drop.py`` (an estimate: TT, every net at 0.5
+toggles a period, SRAMs at their stated power):
+
+    workload  rail  partition %   top %   sum at 1x   at 1.25x   limit %  result
+    shift     VDD         0.044   1.771       1.815     2.269      3.00  within
+    shift     VSS         0.046   1.643       1.689     2.111      3.00  within
+    func      VDD         0.281   7.014       7.296     9.120      3.00  OVER
+    func      VSS         0.260   6.557       6.817     8.521      3.00  OVER
+    ir_drop: FAIL
+
 Not run in r38: the shift simulation of the final netlists (its Verilator
-build needs more memory than the sign-off run left), the clock slew check
-and the IR drop check; their latest results are r28's, on the r25 top.
+build needs more memory than the sign-off run left).
