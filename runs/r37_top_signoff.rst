@@ -16,7 +16,9 @@ a CI dry run.
    * - Pass
      - lock, size, placement, structure, design, equiv, bench, grid,
        parasitics, corners, power, coverage, macros, exceptions, ir,
-       routing, lvs, mutants (3,655 s)
+       routing, lvs, mutants (3,655 s), drc (6,382 s, on 484 of the die's
+       2,418 windows as the command samples them; 259,016 markers in 17
+       rules that stock blocks also break, which it does not judge), goals
    * - Pass but for a stale pending row
      - rtl and sdc (their rows were removed)
    * - Fail
@@ -24,10 +26,14 @@ a CI dry run.
        u_partition1.scan_in[1]; listed since, and a crossings-only rerun
        with the listing passes 11 of 11), constrained (1 of 26), gatesim
        (0 of 18)
+   * - Fail, outside the design
+     - levels (no run of the partition's own had judged its GDS in the
+       build folder used; r27 judged it in the other), record (no
+       ``--record`` row for the top in runs/signoff.csv)
    * - Open (pending rows)
      - slack (10 of 54 items), clocks (4 of 18), electrical (10 of 19)
    * - Not applicable
-     - rebuilt, frozen, antenna (the kit has no antenna rules)
+     - rebuilt, frozen, antenna (the kit has no antenna rules), faults
 
 The check lines that decided the pending rows:
 
@@ -50,3 +56,10 @@ inputs), and hold in func went from -135.0 to -111.2 ps at SS. Port skew
 went from 143.1 to 109.4 ps. Gatesim ran for the first time at the top and
 fails on the partition RTL's own assertions, which start from random
 states as the top's did before 15615d7.
+
+The verdict line:
+
+    SIGNOFF FAIL tabor_pba (not signed off): 20 passed; failed: gatesim, rtl, crossings, sdc, constrained, levels, record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Power read 25.5 mW for the top's own cells on the bench workload, with
+the partitions and SRAMs at what their Liberty states (an estimate).

@@ -18,7 +18,7 @@ not met; its full sign-off run (r27) fails on size, slack, electrical and
 clocks, and its gate-level simulation now passes. The top is routed in
 detail with no errors on the r26 partition views, extracted and merged to
 GDS (r35); its full sign-off run (r37) fails on slack, clocks, electrical,
-constrained and gatesim. The ECO stage's repair works, but its routing did
+constrained, gatesim, levels and record. The ECO stage's repair works, but its routing did
 not finish at either level, so neither level runs it yet. The open items
 are listed below.
 
@@ -69,7 +69,7 @@ the commit it was built from.
 | Top after global route, routed partition's views | no overflow, timing nearly met | no overflow; setup +5.4 ps at SS; hold -38.8 ps at SS, -81.9 ps at FF | r35 on r26 views, 58d1c11 |
 | Top detailed route | no violations | no router violations after 7 passes, 401,633 vias, 1 h 41 min of routing, 15.1 GB | r35 on r26 views, 58d1c11 |
 | Top after extraction | met at SS and FF | setup +65.9 ps at SS; hold -116.6 ps at SS and -118.2 ps at FF, no ECO (its routing failed; not met) | r35 on r26 views, 537997c |
-| Top sign-off | SIGNOFF PASS | full run: lock, size, placement, structure, design, equiv, rtl, bench, coverage, grid, parasitics, corners, power, macros, exceptions, sdc, ir, routing and lvs pass; crossings (one scan path, since listed; passes when rerun alone), constrained and gatesim fail; slack, clocks and electrical open; mutants pass; drc see the record (not signed off) | r37 on r35, 6377ffb |
+| Top sign-off | SIGNOFF PASS | full run: lock, size, placement, structure, design, equiv, rtl, bench, coverage, grid, parasitics, corners, power, macros, exceptions, sdc, ir, routing and lvs pass; crossings (one scan path, since listed; passes when rerun alone), constrained and gatesim fail; slack, clocks and electrical open; mutants and drc pass (484 of 2,418 windows sampled); levels fails (the partition's own run r27 lies in another build folder) and record errs (no --record row for the top); SIGNOFF FAIL, 20 checks pass (not signed off) | r37 on r35, 6377ffb |
 | Reset X simulation, chain walk | no unknown control output; 16 chains | pass (0 misses); 16 chains of 4,486 to 4,487 flops, every scan enable traced to its port, on the final netlists | r38 on r35 and r26, checks of 8b4d1f6 |
 | Shift simulation of the final netlists | passes through every chain | not run on the r35 and r26 finals (its Verilator build ran out of memory beside sign-off in r28, and r38 left it out for the same reason) | r28, r38 |
 | Flat timing | met in every mode at SS and FF | all six mode and corner runs finished: setup -80.9 ps in func at SS (the partition's) and -16.3 ps in shift at SS; hold -114.2 ps (func, SS) to -291.4 ps (shift, SS), -148.7 to -192.1 ps at FF (not met) | r38 on r35 and r26, checks of 8b4d1f6 |
