@@ -111,32 +111,34 @@ $(eval $(call stage,pba_partition,cts_views,flow/views.tcl flow/pba_partition_ba
 # PARTITION_VIEWS=placed on the abstract of the placed one, or with
 # PARTITION_VIEWS=cts on the views of the partition after its clock tree
 PARTITION_VIEWS ?= final
+# The top's functional SDC and the base that it reads
+TOP_FUNC_SDC := constraints/tabor_pba_func.sdc constraints/tabor_pba_func_base.sdc
 PARTITION_VIEW_STAMP := $(PARTITION)/$(if $(filter placed,$(PARTITION_VIEWS)),abstract,$(if $(filter cts,$(PARTITION_VIEWS)),cts_views,views)).stamp
 PARTITION_LEF := $(PARTITION)/$(if $(filter placed,$(PARTITION_VIEWS)),pba_partition.lef,$(if $(filter cts,$(PARTITION_VIEWS)),cts_views/final.lef,final.lef))
 $(eval $(call stage,tabor_pba,synth,flow/synth.tcl flow/asap7.tcl $(BUILD)/rtl_files.txt $(RTL_FILES) \
   $(RTL_INCLUDES),$(TOP)/synth.v,$(call yosys_run,tabor_pba,$(RTL_FILES),pba_partition)))
 $(eval $(call stage,tabor_pba,floorplan,flow/floorplan.tcl flow/tabor_pba_floorplan.tcl flow/tabor_pba.tcl \
-  $(PLATFORM_INPUTS) constraints/tabor_pba_func.sdc constraints/tabor_pba_func_base.sdc $(TOP)/synth.stamp $(PARTITION_VIEW_STAMP),\
+  $(PLATFORM_INPUTS) $(TOP_FUNC_SDC) $(TOP)/synth.stamp $(PARTITION_VIEW_STAMP),\
   $(TOP)/floorplan.odb,$(call openroad_run,tabor_pba,floorplan)))
 $(eval $(call stage,tabor_pba,power_grid,flow/power_grid.tcl flow/tabor_pba.tcl $(PLATFORM_INPUTS) \
   $(TOP)/floorplan.stamp,$(TOP)/power_grid.odb,$(call openroad_run,tabor_pba,power_grid)))
 $(eval $(call stage,tabor_pba,place,flow/place.tcl flow/scan_swap.tcl flow/tabor_pba.tcl $(PLATFORM_INPUTS) \
-  constraints/tabor_pba_func.sdc constraints/tabor_pba_func_base.sdc $(TOP)/power_grid.stamp,$(TOP)/place.odb,$(call openroad_run,tabor_pba,place)))
+  $(TOP_FUNC_SDC) $(TOP)/power_grid.stamp,$(TOP)/place.odb,$(call openroad_run,tabor_pba,place)))
 $(eval $(call stage,tabor_pba,image,flow/image.py $(TOP)/place.stamp,$(TOP)/place.png,\
   $(call image_run,tabor_pba,$(PARTITION_LEF))))
 $(eval $(call stage,tabor_pba,cts,flow/cts.tcl flow/corners.tcl flow/scan_stitch.tcl flow/tabor_pba_backend.tcl \
-  flow/tabor_pba.tcl $(PLATFORM_INPUTS) constraints/tabor_pba_func.sdc constraints/tabor_pba_func_base.sdc $(TOP)/place.stamp,$(TOP)/cts.odb,\
+  flow/tabor_pba.tcl $(PLATFORM_INPUTS) $(TOP_FUNC_SDC) $(TOP)/place.stamp,$(TOP)/cts.odb,\
   $(call openroad_run,tabor_pba,cts)))
 $(eval $(call stage,tabor_pba,global_route,flow/global_route.tcl flow/corners.tcl flow/tabor_pba_backend.tcl \
-  flow/tabor_pba.tcl $(PLATFORM_INPUTS) constraints/tabor_pba_func.sdc constraints/tabor_pba_func_base.sdc $(TOP)/cts.stamp,$(TOP)/global_route.odb,\
+  flow/tabor_pba.tcl $(PLATFORM_INPUTS) $(TOP_FUNC_SDC) $(TOP)/cts.stamp,$(TOP)/global_route.odb,\
   $(call openroad_run,tabor_pba,global_route)))
 $(eval $(call stage,tabor_pba,detail_route,flow/detail_route.tcl flow/fill.tcl flow/tabor_pba_backend.tcl flow/tabor_pba.tcl \
   $(PLATFORM_INPUTS) $(TOP)/global_route.stamp,$(TOP)/route.odb,$(call openroad_run,tabor_pba,detail_route)))
 $(eval $(call stage,tabor_pba,eco,flow/eco.tcl flow/tabor_pba_eco.tcl flow/fill.tcl flow/corners.tcl \
-  flow/tabor_pba_backend.tcl flow/tabor_pba.tcl $(PLATFORM_INPUTS) constraints/tabor_pba_func.sdc constraints/tabor_pba_func_base.sdc $(TOP)/detail_route.stamp,$(TOP)/eco.odb,\
+  flow/tabor_pba_backend.tcl flow/tabor_pba.tcl $(PLATFORM_INPUTS) $(TOP_FUNC_SDC) $(TOP)/detail_route.stamp,$(TOP)/eco.odb,\
   $(call openroad_run,tabor_pba,eco)))
 $(eval $(call stage,tabor_pba,final,flow/final.tcl flow/corners.tcl flow/tabor_pba_backend.tcl flow/tabor_pba.tcl \
-  $(PLATFORM_INPUTS) constraints/tabor_pba_func.sdc constraints/tabor_pba_func_base.sdc $(TOP)/eco.stamp,$(TOP)/final.spef,\
+  $(PLATFORM_INPUTS) $(TOP_FUNC_SDC) $(TOP)/eco.stamp,$(TOP)/final.spef,\
   $(call openroad_run,tabor_pba,final)))
 $(eval $(call stage,tabor_pba,gds,flow/gds.py $(TOP)/final.stamp $(PARTITION)/gds.stamp,$(TOP)/final.gds,\
   $(call gds_run,tabor_pba,$(PARTITION)/final.lef,$(PARTITION)/final.gds)))
