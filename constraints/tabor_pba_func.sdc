@@ -11,6 +11,10 @@ source constraints/tabor_pba_func_base.sdc
 # check (checks/scan_chains.py, make netsim), which traces the enable of
 # every scan register and of every partition back to the scan_enable port
 # through buffers alone, none inverting.
-set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
+# Two chains begin at APB registers, so their scan inputs cross from core_clk
+# to apb_clk. They are bounded rather than cut, as every crossing must be:
+# the scan I/O budget plus one core period.
+set_max_delay 5250 -from [get_ports scan_in*] -to [get_clocks apb_clk]
 # The scan outputs are sampled only in shift mode (doc/interface.rst)
 set_false_path -setup -to [get_ports scan_out*]

@@ -33,9 +33,6 @@ free_scan_ports
 set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use
-if {[llength $hold_delay_cells] > 0} {
-  unset_dont_use $hold_delay_cells
-}
 set block [ord::get_db_block]
 if {![grt::have_routes]} {
   error "eco: the database holds no global routes"
@@ -122,9 +119,35 @@ proc buffer_input_ports {cell} {
   return $added
 }
 
+# Legalise the cells that a repair added or changed, with every other cell
+# locked in place
+proc legalise_changes {masters} {
+  global block
+  set locked {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr added
+    } elseif {[$inst getPlacementStatus] eq "PLACED"
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] unchanged cells locked, $added cells added"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 # Repair in the steps that the level allows, on extracted parasitics:
 # port buffers, slew and capacitance, setup, then hold within the level's
-# budget
+# budget. The hold delay cells are freed for the hold step alone: the nets
+# that a repair creates have no extracted parasitics, so the slew repair
+# took them for buffers of long wires (run r39: 40 fF on an HB1xp67).
 remove_fillers
 global_route -start_incremental
 if {"ports" in $eco_repairs} {
@@ -137,33 +160,42 @@ if {"setup" in $eco_repairs} {
   repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin $eco_setup_margin
 }
 if {"hold" in $eco_repairs} {
+  if {[llength $hold_delay_cells] > 0} {
+    unset_dont_use $hold_delay_cells
+  }
   repair_hold_within_budget eco
+  set_dont_use $hold_delay_cells
 }
 progress "repair"
-
-# Legalise with every unchanged cell locked, then unlock them
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set added_cells 0
-foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]]} {
-    incr added_cells
-  }
-}
-puts "eco: [llength $locked] unchanged cells locked, $added_cells cells added"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalise_changes $masters
 progress "legalisation"
+
+# Route the new and changed nets globally, letting them pass congested
+# cells rather than ripping up the nets there
+global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
+
+# Repair slew and capacitance once more on the global routes, which the new
+# nets lack in the extraction. The repair passes over nets that case analysis
+# holds constant, so the level's test controls are freed for this step alone
+# (run r39: 5.3 ns on the test_mode net).
+if {"design" in $eco_repairs} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  dict for {port value} $eco_slew_free_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  dict for {port value} $eco_slew_free_ports {
+    set_case_analysis $value [get_ports $port]
+  }
+  legalise_changes $masters
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
+  progress "second slew repair"
+}
 
 # Take the wires off every net whose pins changed, so that both routers redo it
 set changed 0
@@ -181,7 +213,20 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed nets changed"
-global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+
+# With the scope "all", take the wires off every net and route the whole
+# design again from the guides
+if {$eco_route_scope eq "all"} {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: every signal wire taken off"
+} elseif {$eco_route_scope ne "changed"} {
+  error "eco: unknown route scope $eco_route_scope"
+}
 
 # Route the changed nets, fill again and reconnect the supplies
 if {$changed > 0} {

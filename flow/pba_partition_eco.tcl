@@ -13,6 +13,14 @@
 # the ECO's routing works, the stage passes the routed design on unchanged.
 set eco_repairs {}
 
+# Test controls that the func SDC holds constant, freed for the second slew
+# repair (none at this level)
+set eco_slew_free_ports {}
+
+# Route only the nets that the repair changed ("changed"), or take every
+# signal wire off and route the whole design again from its guides ("all")
+set eco_route_scope all
+
 # Setup repair aims this far past zero, since the flow's extraction and
 # sign-off's differ by a few picoseconds
 set eco_setup_margin 10

@@ -8,11 +8,11 @@ source tests/checks.sh
 
 # Build the partition to GDS and its views, then sign it off in full
 check flow_partition make THREADS=8 partition-final
-check signoff_partition signoff run signoff/pba_partition.toml -j 4 --out build/signoff/pba_partition
+check signoff_partition signoff run signoff/pba_partition.toml -j 4 --record --out build/signoff/pba_partition
 
 # Build the top on the routed partition's views, then sign it off in full
 check flow_top make THREADS=8 top-final
-check signoff_top signoff run signoff/tabor_pba.toml -j 4 --out build/signoff/tabor_pba
+check signoff_top signoff run signoff/tabor_pba.toml -j 4 --record --out build/signoff/tabor_pba
 
 # Hold the placed levels to the floorplan targets
 check floorplan make floorplan-check floorplan-check-bad
