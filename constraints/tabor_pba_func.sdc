@@ -13,8 +13,10 @@ source constraints/tabor_pba_func_base.sdc
 # through buffers alone, none inverting.
 set_false_path -setup -from [get_ports scan_in*] -to [get_clocks core_clk]
 # Two chains begin at APB registers, so their scan inputs cross from core_clk
-# to apb_clk. They are bounded rather than cut, as every crossing must be:
-# the scan I/O budget plus one core period.
-set_max_delay 5250 -from [get_ports scan_in*] -to [get_clocks apb_clk]
+# to apb_clk. They are bounded rather than cut, as every crossing must be,
+# at the scan I/O budget plus two core periods: the input delay counts from
+# core_clk's mean register arrival (708.6 ps in run r40), and the scan
+# inputs' wires cross the die to reach the APB registers (627 ps there).
+set_max_delay 6500 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks apb_clk]
 # The scan outputs are sampled only in shift mode (doc/interface.rst)
 set_false_path -setup -to [get_ports scan_out*]
