@@ -1,5 +1,5 @@
 # Timing ECO on the routed design: repair on extracted parasitics, then
-# route only what the repair touched
+# route the whole design again from its guides
 
 source flow/$::env(LEVEL)_backend.tcl
 source flow/$::env(LEVEL)_eco.tcl
@@ -8,11 +8,12 @@ source flow/corners.tcl
 set out $::env(BUILD_DIR)
 set_thread_count $threads
 set start [clock seconds]
+set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "driver"}]
 
 # Report each step with its run time
 proc progress {step} {
-  global start
-  puts "eco: $step after [expr {[clock seconds] - $start}] s"
+  global start phase
+  puts "eco ($phase): $step after [expr {[clock seconds] - $start}] s"
 }
 
 # A level without ECO repairs passes the routed design on unchanged, without
@@ -23,34 +24,16 @@ if {[llength $eco_repairs] == 0} {
   exit
 }
 
-# Read the routed design at both corners, with the scan enable free as in
-# the tree stage
-read_corner_views $block_lefs $block_libs $block_fast_libs
-read_db $out/route.odb
-set ::clock_tree_built 1
-read_constraints func
-free_scan_ports
-set_propagated_clock [all_clocks]
-source $rc_script
-set_dont_use $dont_use
-set block [ord::get_db_block]
-if {![grt::have_routes]} {
-  error "eco: the database holds no global routes"
-}
-
 # Extract with the kit's rules, as the final stage does
-proc extract {} {
-  global platform_dir out
+proc extract {spef} {
+  global platform_dir
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/eco.spef
+  write_spef $spef
   foreach corner {ss ff} {
-    read_spef -corner $corner $out/eco.spef
+    read_spef -corner $corner $spef
   }
 }
-extract
-report_corner_slack "eco before repair"
-progress "extraction"
 
 # A net's signature: its pins with their cells' masters and placements
 proc net_signature {net} {
@@ -62,18 +45,79 @@ proc net_signature {net} {
   }
   return [lsort $pins]
 }
-set before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_signature $net]
+
+# Each signal net's signature and each instance's master, before a repair
+proc take_snapshot {} {
+  global block signatures masters
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set signatures [$net getName] [net_signature $net]
+    }
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 }
 
-# Each instance's master before repair, so that only new and resized cells
-# move in legalisation
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+# Legalise the cells that a repair added or changed, with every other cell
+# locked in place
+proc legalise_changes {} {
+  global block masters
+  set locked {}
+  set added 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr added
+    } elseif {[$inst getPlacementStatus] eq "PLACED"
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] unchanged cells locked, $added cells added"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Take the wires off every net whose pins changed since the snapshot, so
+# that a later extraction reads no wire that the repair made wrong
+proc strip_changed_nets {} {
+  global block signatures
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr changed
+    }
+  }
+  puts "eco: $changed nets changed"
+}
+
+# Hold repair with the delay cells, which no other step may use: the nets
+# that a repair creates have no extracted parasitics, so the slew repair
+# took them for buffers of long wires (run r39: 40 fF on an HB1xp67)
+proc repair_hold_with_delay_cells {} {
+  global hold_delay_cells
+  if {[llength $hold_delay_cells] > 0} {
+    unset_dont_use $hold_delay_cells
+  }
+  repair_hold_within_budget eco
+  if {[llength $hold_delay_cells] > 0} {
+    set_dont_use $hold_delay_cells
+  }
 }
 
 # An input port that meets logic directly gets a buffer next to it. The
@@ -119,70 +163,111 @@ proc buffer_input_ports {cell} {
   return $added
 }
 
-# Legalise the cells that a repair added or changed, with every other cell
-# locked in place
-proc legalise_changes {masters} {
-  global block
-  set locked {}
-  set added 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      incr added
-    } elseif {[$inst getPlacementStatus] eq "PLACED"
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+# Read a database with both corners and one mode's constraints. The func
+# mode leaves the scan enable free, as in the tree stage; a scan mode is
+# read as its SDC stands.
+proc read_design {database mode} {
+  global block_lefs block_libs block_fast_libs rc_script dont_use block
+  read_corner_views $block_lefs $block_libs $block_fast_libs
+  read_db $database
+  set ::clock_tree_built 1
+  read_constraints $mode
+  if {$mode eq "func"} {
+    free_scan_ports
   }
-  puts "eco: [llength $locked] unchanged cells locked, $added cells added"
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  set_propagated_clock [all_clocks]
+  source $rc_script
+  set_dont_use $dont_use
+  set block [ord::get_db_block]
+  if {![grt::have_routes]} {
+    error "eco: the database holds no global routes"
   }
-  check_placement -verbose
 }
 
-# Repair in the steps that the level allows, on extracted parasitics:
-# port buffers, slew and capacitance, setup, then hold within the level's
-# budget. The hold delay cells are freed for the hold step alone: the nets
-# that a repair creates have no extracted parasitics, so the slew repair
-# took them for buffers of long wires (run r39: 40 fF on an HB1xp67).
-remove_fillers
-global_route -start_incremental
-if {"ports" in $eco_repairs} {
-  puts "eco: [buffer_input_ports $eco_port_buffer] input ports buffered"
+# Run a phase in a session of its own, since a session reads one mode
+proc run_phase {phase {mode ""}} {
+  global threads
+  set ::env(ECO_PHASE) $phase
+  set ::env(ECO_MODE) $mode
+  exec openroad -exit -no_init -threads $threads flow/eco.tcl >@ stdout 2>@ stderr
 }
-if {"design" in $eco_repairs} {
-  repair_design
-}
-if {"setup" in $eco_repairs} {
-  repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin $eco_setup_margin
-}
-if {"hold" in $eco_repairs} {
-  if {[llength $hold_delay_cells] > 0} {
-    unset_dont_use $hold_delay_cells
-  }
-  repair_hold_within_budget eco
-  set_dont_use $hold_delay_cells
-}
-progress "repair"
-legalise_changes $masters
-progress "legalisation"
 
-# Route the new and changed nets globally, letting them pass congested
-# cells rather than ripping up the nets there
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
+# The first session only runs the phases, each in a session of its own, so
+# that no loaded design waits beside the detailed router: the partition's
+# routing alone needs 45.6 GB (run r26), and run r41's router was stopped
+# by the kernel for memory beside the waiting repair session
+if {$phase eq "driver"} {
+  run_phase repair
+  foreach mode $eco_hold_modes {
+    run_phase hold $mode
+  }
+  run_phase route
+  exit
+}
+
+if {$phase eq "repair"} {
+  # Repair in func mode, in the steps that the level allows: port buffers,
+  # slew and capacitance, setup, then hold within the level's budget
+  read_design $out/route.odb func
+  extract $out/eco.spef
+  report_corner_slack "eco before repair"
+  progress "extraction"
+  take_snapshot
+  remove_fillers
+  global_route -start_incremental
+  if {"ports" in $eco_repairs} {
+    puts "eco: [buffer_input_ports $eco_port_buffer] input ports buffered"
+  }
+  if {"design" in $eco_repairs} {
+    repair_design
+  }
+  if {"setup" in $eco_repairs} {
+    repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin $eco_setup_margin
+  }
+  if {"hold" in $eco_repairs} {
+    repair_hold_with_delay_cells
+  }
+  progress "repair"
+  legalise_changes
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
+  strip_changed_nets
+  write_db $out/eco_repair.odb
+  progress "legalisation"
+  exit
+}
+
+if {$phase eq "hold"} {
+  # Repair hold in one further mode. The chain hops between the APB and
+  # core registers are timed only here: in func mode the two clocks are
+  # asynchronous and their paths have no hold check.
+  set mode $::env(ECO_MODE)
+  read_design $out/eco_repair.odb $mode
+  extract $out/eco_$mode.spef
+  report_corner_slack "eco $mode before hold repair"
+  take_snapshot
+  remove_fillers
+  global_route -start_incremental
+  repair_hold_with_delay_cells
+  report_corner_slack "eco $mode after hold repair"
+  legalise_changes
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
+  strip_changed_nets
+  write_db $out/eco_repair.odb
+  progress "hold repair in $mode mode"
+  exit
+}
+
+if {$phase ne "route"} {
+  error "eco: unknown phase $phase"
+}
 
 # Repair slew and capacitance once more on the global routes, which the new
 # nets lack in the extraction. The repair passes over nets that case analysis
 # holds constant, so the level's test controls are freed for this step alone
 # (run r39: 5.3 ns on the test_mode net).
+read_design $out/eco_repair.odb func
 if {"design" in $eco_repairs} {
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
+  take_snapshot
   estimate_parasitics -global_routing
   global_route -start_incremental
   dict for {port value} $eco_slew_free_ports {
@@ -192,48 +277,25 @@ if {"design" in $eco_repairs} {
   dict for {port value} $eco_slew_free_ports {
     set_case_analysis $value [get_ports $port]
   }
-  legalise_changes $masters
+  legalise_changes
   global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
   progress "second slew repair"
 }
 
-# Take the wires off every net whose pins changed, so that both routers redo it
-set changed 0
+# Take every signal wire off and route the whole design again from its
+# guides. Routing only the changed nets into the kept wires failed: the
+# detailed router's first pass reached 1,069,980 violations (runs r35, r39).
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed nets changed"
+set_routing_layers -signal $min_layer-$max_layer
+detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $detail_route_passes -verbose 1
+progress "detailed route"
 
-# With the scope "all", take the wires off every net and route the whole
-# design again from the guides
-if {$eco_route_scope eq "all"} {
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: every signal wire taken off"
-} elseif {$eco_route_scope ne "changed"} {
-  error "eco: unknown route scope $eco_route_scope"
-}
-
-# Route the changed nets, fill again and reconnect the supplies
-if {$changed > 0} {
-  set_routing_layers -signal $min_layer-$max_layer
-  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $detail_route_passes -verbose 1
-  progress "detailed route"
-}
+# Fill again and reconnect the supplies
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -247,8 +309,10 @@ if {[file exists $out/eco_drc.rpt]} {
 }
 puts "eco: $violations violations after the last pass"
 
-# Report on the new extraction
-extract
-report_corner_slack "eco"
-
+# Write the layout before extraction, which drops the router's patches
+# (run r40 lost them: 19,481 minimum-area errors on M2 in sign-off)
 write_db $out/eco.odb
+
+# Report on the new extraction
+extract $out/eco.spef
+report_corner_slack "eco"

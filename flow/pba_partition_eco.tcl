@@ -9,17 +9,19 @@
 # scan_in[0]) in its sign-off run (r27). With all four steps (run r29) the
 # repair took setup to -25.5 ps and met hold in the flow's timing, but the
 # incremental global route of the 9,924 changed nets had not ended after
-# 2 h 10 min, and the ECO's detailed routing failed at the top (r35). Until
-# the ECO's routing works, the stage passes the routed design on unchanged.
+# 2 h 10 min. The ECO now routes the whole design again from its guides,
+# which took 1 h 40 min at the top (r39) and would take about as long as
+# the partition's own detailed route, and a changed partition layout reruns
+# the top from its floorplan. The repairs stay off at this level until the
+# partition is rebuilt.
 set eco_repairs {}
 
 # Test controls that the func SDC holds constant, freed for the second slew
 # repair (none at this level)
 set eco_slew_free_ports {}
 
-# Route only the nets that the repair changed ("changed"), or take every
-# signal wire off and route the whole design again from its guides ("all")
-set eco_route_scope all
+# Scan modes whose hold the ECO also repairs after the func repair
+set eco_hold_modes {}
 
 # Setup repair aims this far past zero, since the flow's extraction and
 # sign-off's differ by a few picoseconds

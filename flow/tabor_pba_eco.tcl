@@ -11,11 +11,11 @@ set eco_repairs {ports design setup hold}
 # for the second slew repair: their nets reach every clock mux
 set eco_slew_free_ports {test_mode 0 scan_clock_select 0}
 
-# Route only the nets that the repair changed ("changed"), or take every
-# signal wire off and route the whole design again from its guides ("all").
-# Only "all" has routed: with "changed" the first pass of the detailed
-# router ended with 1,069,980 violations (runs r35 and r39).
-set eco_route_scope all
+# Scan modes whose hold the ECO also repairs, each in a session of its own
+# after the func repair. Their chain hops between the APB and core
+# registers missed hold by up to 207.8 ps at SS after the func repair alone
+# (run r39).
+set eco_hold_modes {shift capture}
 
 # Setup repair aims this far past zero, since the flow's extraction and
 # sign-off's differ by a few picoseconds
