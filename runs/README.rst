@@ -8,7 +8,8 @@ routes from the global-route stage on. Hold is the worst hold slack, with
 ideal clocks up to placement and at the worse of SS and FF with the built
 tree after it. A record of each run that decided something is in this
 folder. ``runs/signoff.csv`` holds the figures that ``signoff run --record``
-wrote from the last full sign-off run (r27).
+wrote from the last full sign-off runs (r27 for the partition, r42 for
+the top).
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +364,43 @@ wrote from the last full sign-off run (r27).
      - n/a
      - n/a
      - chain walk and reset X pass; flat timing and stagger fail
+   * - r39
+     - ebdca96 and the ECO of f432e8a with repairs on, on r35
+     - tabor_pba
+     - ECO: changed nets routed into kept wires (stopped), and the whole design routed again from the guides
+     - -131.5 (after extraction)
+     - -3.33
+     - -14.5 (SS), -27.9 (FF)
+     - n/a
+     - 180,458 at 10% of the first pass (changed nets); 0 after 7 passes (whole design)
+     - 87% of the core
+   * - r40
+     - ebdca96 (SDC of cc8aa35), on r35
+     - tabor_pba
+     - ECO, extraction, GDS
+     - -70.0 (after extraction)
+     - -1.25
+     - +11.7 (SS), -30.3 (FF)
+     - n/a
+     - 0 router violations after 7 passes (router patches dropped, see r42)
+     - 87% of the core
+   * - r41
+     - f0c32c9 (phases), on r35
+     - tabor_pba
+     - ECO phases to the router's third pass (stopped by the kernel for memory)
+     - -148.6 (global routes, before routing)
+     - -5.90
+     - +19.7 (SS, func); +36.9 (SS, shift and capture)
+     - n/a
+     - n/a
+     - n/a
+   * - r42
+     - cc8aa35 on r40
+     - tabor_pba, sign-off in full
+     - sign-off
+     - -90.0 (func, SS)
+     - -2.02
+     - -191.7 (shift and capture, SS); -30.3 (func, FF)
+     - n/a
+     - routing fails (minimum area, corner spacing); drc see the record
+     - slack, clocks, electrical open; routing, lvs, ir fail

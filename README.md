@@ -9,18 +9,20 @@ accumulate in FP32, and bias and output are BF16. The block is a top level
 (`pba_partition`, four heads each), built in ASAP7 for 800 MHz at SS
 (0.63 V, 100 C).
 
-![Routed top level](runs/images/r35_tabor_pba_final.png)
-
 The design is **not signed off**. The RTL, testbench and both levels are
 at full size. The partition routes in detail with no errors and has its
 GDS and per-corner views (r26), with setup 80.9 ps short at SS and hold
 not met; its full sign-off run (r27) fails on size, slack, electrical and
-clocks, and its gate-level simulation now passes. The top is routed in
-detail with no errors on the r26 partition views, extracted and merged to
-GDS (r35); its full sign-off run (r37) fails on slack, clocks, electrical,
-constrained, gatesim, levels and record. The ECO stage's repair works, but its routing did
-not finish at either level, so neither level runs it yet. The open items
-are listed below.
+clocks. The top is routed on the r26 partition views (r35) and has been
+through the timing ECO, whose repair is routed by taking every wire off
+and routing the whole design again from its guides (r40). Its full
+sign-off run on that layout (r42) fails on slack, clocks, electrical,
+routing, lvs, ir, gatesim and levels. The routing and lvs misses come from
+an ECO that extracted before writing its database, which the ECO stage
+now avoids; that stage, which also repairs hold in the scan modes, has not
+yet been run to the end (r41). The open items are listed below.
+
+![Routed top level after the ECO](runs/images/r40_tabor_pba_final.png)
 
 ## Documents
 
@@ -68,8 +70,10 @@ the commit it was built from.
 | Top after its tree | met at SS and FF | setup -0.7 ps at SS, hold -58.0 ps at SS and -72.0 ps at FF with 138 hold buffers, on the r26 views; the output FIFO's gated registers are clocked about 180 ps after the free ones (not met) | r31 (r35 repeats it), 58d1c11 |
 | Top after global route, routed partition's views | no overflow, timing nearly met | no overflow; setup +5.4 ps at SS; hold -38.8 ps at SS, -81.9 ps at FF | r35 on r26 views, 58d1c11 |
 | Top detailed route | no violations | no router violations after 7 passes, 401,633 vias, 1 h 41 min of routing, 15.1 GB | r35 on r26 views, 58d1c11 |
-| Top after extraction | met at SS and FF | setup +65.9 ps at SS; hold -116.6 ps at SS and -118.2 ps at FF, no ECO (its routing failed; not met) | r35 on r26 views, 537997c |
-| Top sign-off | SIGNOFF PASS | full run: lock, size, placement, structure, design, equiv, rtl, bench, coverage, grid, parasitics, corners, power, macros, exceptions, sdc, ir, routing and lvs pass; crossings (one scan path, since listed; passes when rerun alone), constrained and gatesim fail; slack, clocks and electrical open; mutants and drc pass (484 of 2,418 windows sampled); levels fails (the partition's own run r27 lies in another build folder) and record errs (no --record row for the top); SIGNOFF FAIL, 20 checks pass (not signed off) | r37 on r35, 6377ffb |
+| Top ECO | setup and hold met after routing, no router violations | repair of 53 port buffers, 279 slew buffers and 4,227 hold buffers, the whole design routed again from its guides with 0 violations after 7 passes (1 h 30 min); the incremental route of the changed nets alone failed (180,458 violations at 10% of the first pass) | r39 (ebdca96 and earlier), r40 (ebdca96) |
+| Top after extraction | met at SS and FF | setup -70.0 ps at SS (TNS -1.25 ns, stream ports); hold +11.7 ps at SS and -30.3 ps at FF (not met; r35 without ECO: setup +65.9 ps, hold -116.6 and -118.2 ps) | r40, ebdca96 and cc8aa35 |
+| Top hold in the scan modes | met at SS and FF | -191.7 ps at SS after the func ECO (r42); the ECO's shift and capture phases met it in the flow's timing with 983 and 905 buffers, for 48.8 ps of func setup on global routes, not yet routed (not met) | r41, f0c32c9 |
+| Top sign-off | SIGNOFF PASS | full run: lock, placement, size, structure, design, equiv, crossings, grid, parasitics, corners, bench, coverage, power, macros, exceptions, sdc and rtl pass; slack, clocks and electrical open; routing and lvs fail on router patches that the ECO dropped; ir fails (2.99% against 1.8%, with the partitions' own power now counted); constrained fails only on its stale pending row (since removed); gatesim open (not signed off) | r42 on r40, cc8aa35 |
 | Reset X simulation, chain walk | no unknown control output; 16 chains | pass (0 misses); 16 chains of 4,486 to 4,487 flops, every scan enable traced to its port, on the final netlists | r38 on r35 and r26, checks of 8b4d1f6 |
 | Shift simulation of the final netlists | passes through every chain | not run on the r35 and r26 finals (its Verilator build ran out of memory beside sign-off in r28, and r38 left it out for the same reason) | r28, r38 |
 | Flat timing | met in every mode at SS and FF | all six mode and corner runs finished: setup -80.9 ps in func at SS (the partition's) and -16.3 ps in shift at SS; hold -114.2 ps (func, SS) to -291.4 ps (shift, SS), -148.7 to -192.1 ps at FF (not met) | r38 on r35 and r26, checks of 8b4d1f6 |
@@ -104,28 +108,32 @@ when the hash of their inputs changes.
 
 ## Open items
 
-- The ECO stage. Its repair works: on the r26 partition it took setup
-  from -80.9 to -25.5 ps at SS and met hold in the flow's timing with 2,861
-  buffers (r29), and on the r35 top it buffered 53 ports and met hold with
-  4,221 buffers. Its routing does not: the partition's incremental global
-  route had not ended after 2 h 10 min, and the top's detailed routing of
-  the repaired database ended its first pass with 1,069,980 violations and
-  stopped on 727 broken nets (r35). Until that is found, neither level runs
-  the repair (flow/LEVEL_eco.tcl), so hold, slew and the port buffers stay
-  unrepaired after routing at both levels.
+- The ECO stage as committed (f0c32c9) has not run to the end. It repairs
+  in func mode, then hold in shift and capture mode, each phase in an
+  openroad session of its own, and routes the whole design again from its
+  guides. Its parts ran in r40 and r41, but r41's router was stopped by
+  the kernel for memory, and r40's stage extracted before writing its
+  database, which dropped the router's patches (minimum-area and corner
+  spacing errors in r42's routing check, one wire missing from the GDS).
+  The scan modes' hold buffers cost 48.8 ps of func setup on global routes
+  (r41); a func setup repair that keeps them is the next step. Routing only
+  the changed nets into the kept wires fails (180,458 violations at 10% of
+  the router's first pass, r39), for a reason not found. The partition's
+  repairs stay off until the partition is rebuilt.
 - Partition timing after routing: setup -80.9 ps at SS with 5.2 ns of
   negative slack, hold -32.8 ps at SS and -51.8 ps at FF, 109 slew pins
   (r26, r27). One port register is 0.7 ps over the port-skew bar. The
   partition's detailed routing needs 45.6 GB of the machine's 47, so
   nothing runs beside it.
-- The top (r35 on the r26 views, r37): hold -111.2 ps in func at SS, most
-  of it on the output FIFO, whose 32 clock gates find no tree net near
-  their target and clock the FIFO about 180 ps after the free registers
+- The top (r40, r42): setup -90.0 ps in func at SS, from out_ready into
+  the out_data registers through hold buffers; the out_data registers are
+  clocked late (port skew 115.6 ps against 62.5 ps), as are the output
+  FIFO's 32 clock gates, which find no tree net near their target
   (runs/r30_top_clock_tree_trials.rst; a clock buffer of its own for that
-  group is the likely cure, not tried); hold -239.8 ps in the scan modes
-  from presetn; port skew 109.4 ps against 62.5 ps; 68 unbuffered ports;
-  131 slew pins. The scan inputs that begin a chain at an APB register lose
-  their crossing bound to the func SDC's false setup path (constrained).
+  group is the likely cure, not tried). Hold in func misses by 30.3 ps at
+  FF. 120 slew pins at SS (worst 0.469 ns), and 17 output ports leave a
+  register unbuffered. Static IR drop at the partitions is 2.99% against
+  1.8% once their own power (54.5 mW each, r27) is counted.
 - Gate-level simulation at the top takes the partition as its RTL, whose
   own assertions fire from random starts (softmax_update first). The same
   wait for the reset that the top's modules now have (15615d7) is needed in
