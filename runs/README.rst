@@ -402,5 +402,15 @@ the top).
      - -2.02
      - -191.7 (shift and capture, SS); -30.3 (func, FF)
      - n/a
-     - routing fails (minimum area, corner spacing); drc see the record
-     - slack, clocks, electrical open; routing, lvs, ir fail
+     - routing and drc fail (router patches dropped by the ECO)
+     - slack, clocks, electrical, gatesim open; routing, drc, lvs, ir, levels fail
+   * - r43
+     - checks of cc8aa35 on r40 and r26
+     - both levels flat, own checks
+     - own checks
+     - -80.9 (func, SS, flat)
+     - -22.13
+     - -242.9 (shift, SS, flat); -32.8 (func, SS, flat)
+     - n/a
+     - n/a
+     - chain walk and reset X pass; flat timing and stagger fail

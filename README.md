@@ -16,11 +16,12 @@ not met; its full sign-off run (r27) fails on size, slack, electrical and
 clocks. The top is routed on the r26 partition views (r35) and has been
 through the timing ECO, whose repair is routed by taking every wire off
 and routing the whole design again from its guides (r40). Its full
-sign-off run on that layout (r42) fails on slack, clocks, electrical,
-routing, lvs, ir, gatesim and levels. The routing and lvs misses come from
-an ECO that extracted before writing its database, which the ECO stage
-now avoids; that stage, which also repairs hold in the scan modes, has not
-yet been run to the end (r41). The open items are listed below.
+sign-off run on that layout (r42) fails on routing, drc, lvs, ir and
+levels, and slack, clocks, electrical and gatesim stay open. The routing,
+drc and lvs misses come from an ECO that extracted before writing its
+database, which the ECO stage now avoids; that stage, which also repairs
+hold in the scan modes, has not yet been run to the end (r41). The open
+items are listed below.
 
 ![Routed top level after the ECO](runs/images/r40_tabor_pba_final.png)
 
@@ -73,11 +74,11 @@ the commit it was built from.
 | Top ECO | setup and hold met after routing, no router violations | repair of 53 port buffers, 279 slew buffers and 4,227 hold buffers, the whole design routed again from its guides with 0 violations after 7 passes (1 h 30 min); the incremental route of the changed nets alone failed (180,458 violations at 10% of the first pass) | r39 (ebdca96 and earlier), r40 (ebdca96) |
 | Top after extraction | met at SS and FF | setup -70.0 ps at SS (TNS -1.25 ns, stream ports); hold +11.7 ps at SS and -30.3 ps at FF (not met; r35 without ECO: setup +65.9 ps, hold -116.6 and -118.2 ps) | r40, ebdca96 and cc8aa35 |
 | Top hold in the scan modes | met at SS and FF | -191.7 ps at SS after the func ECO (r42); the ECO's shift and capture phases met it in the flow's timing with 983 and 905 buffers, for 48.8 ps of func setup on global routes, not yet routed (not met) | r41, f0c32c9 |
-| Top sign-off | SIGNOFF PASS | full run: lock, placement, size, structure, design, equiv, crossings, grid, parasitics, corners, bench, coverage, power, macros, exceptions, sdc and rtl pass; slack, clocks and electrical open; routing and lvs fail on router patches that the ECO dropped; ir fails (2.99% against 1.8%, with the partitions' own power now counted); constrained fails only on its stale pending row (since removed); gatesim open (not signed off) | r42 on r40, cc8aa35 |
-| Reset X simulation, chain walk | no unknown control output; 16 chains | pass (0 misses); 16 chains of 4,486 to 4,487 flops, every scan enable traced to its port, on the final netlists | r38 on r35 and r26, checks of 8b4d1f6 |
+| Top sign-off | SIGNOFF PASS | full run, SIGNOFF FAIL: lock, placement, size, structure, design, equiv, crossings, grid, parasitics, corners, bench, coverage, power (244.2 mW with the partitions), macros, exceptions, sdc, rtl, mutants and goals pass; slack, clocks, electrical and gatesim open; routing, drc and lvs fail on router patches that the ECO dropped; ir fails (2.99% against 1.8%, with the partitions' own power now counted); levels fails (the partition's run r27 says FAIL and predates the top's RTL change); constrained failed only on its stale pending row, since removed (not signed off) | r42 on r40, cc8aa35 |
+| Reset X simulation, chain walk | no unknown control output; 16 chains | pass (0 misses); 16 chains of 4,486 to 4,487 flops, every scan enable traced to its port, on the final netlists | r43 on r40 and r26, checks of cc8aa35 |
 | Shift simulation of the final netlists | passes through every chain | not run on the r35 and r26 finals (its Verilator build ran out of memory beside sign-off in r28, and r38 left it out for the same reason) | r28, r38 |
-| Flat timing | met in every mode at SS and FF | all six mode and corner runs finished: setup -80.9 ps in func at SS (the partition's) and -16.3 ps in shift at SS; hold -114.2 ps (func, SS) to -291.4 ps (shift, SS), -148.7 to -192.1 ps at FF (not met) | r38 on r35 and r26, checks of 8b4d1f6 |
-| Shift stagger | 1 ns between domains at SS and FF | at SS 819.4, 927.3, 928.6 and 950.4 ps between domains; at FF 948.2 ps after partition 0, the rest 1,030 ps or more; each partition's registers spread over 230 to 274 ps at SS (not met) | r38 on r35 and r26, checks of 8b4d1f6 |
+| Flat timing | met in every mode at SS and FF | all six mode and corner runs finished: setup -80.9 ps in func at SS (the partition's) and -5.0 ps in shift at SS; hold -32.8 ps in func at SS (the partition's), -242.9 ps (shift, SS) and -220.8 ps (capture, SS), -51.8 to -171.1 ps at FF (not met) | r43 on r40 and r26, checks of cc8aa35 |
+| Shift stagger | 1 ns between domains at SS and FF | at SS 846.9, 891.8, 942.6 and 965.6 ps between domains; at FF 967.3 ps after partition 0, the rest 1,003 ps or more; each partition's registers spread over 227 to 270 ps at SS (not met) | r43 on r40 and r26, checks of cc8aa35 |
 | Clock slew at every clock-tree pin | the SDC's clock-path limit, if any | pass: no mode's SDC limits clock-path transition, so nothing is judged; worst read 321.0 ps at SS, 299.5 ps at FF over 104,388 pins | r28 on r25 and r20, checks of 5a00924 |
 | IR drop of both workloads | 3% per rail with the 1.25 factor | shift 2.27% (VDD) and 2.11% (VSS), within; func 9.12% and 8.52%, over, on an assumed 0.5 toggles a cycle for every net (580.6 mW; the partition's bench workload read 54.5 mW in r27), an estimate on abstract SRAMs (not met) | r38 on r35 and r26, checks of 8b4d1f6 |
 
@@ -144,10 +145,10 @@ when the hash of their inputs changes.
   registers over 230 to 274 ps, and the gaps between domains are 819 to
   950 ps against 1 ns (r38). The partition's tree has to clock its
   registers within a narrower window, which means a partition rebuild.
-- Flat timing fails on hold in every mode and corner (r38). IR drop is
-  over for the functional workload at an assumed toggle rate and has not
-  been run with the bench's activity, and the shift simulation of the
-  final netlists has never run to a result.
+- Flat timing fails (r43): hold in the scan modes (-242.9 ps in shift at
+  SS), and the partition's own setup and hold. IR drop is over for the
+  functional workload at an assumed toggle rate and has not been run with
+  the bench's activity.
 - Both levels are above their planned size. The numerics that the
   specification fixes (exact product trees, FP32 accumulation, two pv banks)
   need about 17,000 flops and 130,000 cells a partition, and the partition
