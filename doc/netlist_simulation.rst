@@ -251,7 +251,25 @@ segments. Every run used 2 threads or fewer.
      - no result: the Verilator build was stopped by the kernel for memory
        while sign-off runs shared the machine
      - n/a
+   * - shift
+     - ``final.v`` of r35
+     - ``final.v`` of r26
+     - pass, 16 chains of 4,486 to 4,487 flops, 71,784 in all
+     - 720 s build, under 1 s shift
+   * - reset
+     - ``final.v`` of r40
+     - ``final.v`` of r26
+     - pass, 0 misses (r43)
+     - 217 s in all
+   * - shift
+     - ``final.v`` of r40
+     - ``final.v`` of r26
+     - pass, the same lengths (r43)
+     - 792 s build, under 1 s shift
 
-Both checks took about 6 GB on the earlier netlists. The chain walk
+Both checks took about 6 GB on the earlier netlists. On the final
+netlists the shift simulation's Verilator build held 20.8 GB when it was
+looked at during the r35 build, so it runs only beside jobs that leave
+more than that free. The chain walk
 (``checks/scan_chains.py``) on the r25 and r20 final netlists found 16
 chains of 4,486 to 4,487 flops.

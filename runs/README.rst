@@ -413,4 +413,4 @@ the top).
      - -242.9 (shift, SS, flat); -32.8 (func, SS, flat)
      - n/a
      - n/a
-     - chain walk and reset X pass; flat timing and stagger fail
+     - chain walk, reset X and shift simulation pass; flat timing, stagger and IR (func) fail

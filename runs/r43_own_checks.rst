@@ -14,6 +14,17 @@ Reset X simulation, ``python3 checks/reset_x_sim.py``:
 
     reset_x_sim: PASS in 217 s
 
+Shift simulation of the final netlists, ``python3 checks/shift_sim.py
+--threads 4`` under a 30 GB address-space limit (the Verilator build took
+792 s, beside a CI dry run):
+
+    shift_sim: chains from 4486 to 4487 flops, 71784 in all
+    shift_sim: PASS in 795 s
+
+Every chain carried the random pattern through with the staggered clocks.
+The same check passed on the r35 top and r26 partition
+finals (723 s), beside r39's routing.
+
 Flat timing, ``python3 checks/flat_timing.py --jobs 1`` (all six mode and
 corner sessions ran, 3,983 s in all):
 
@@ -49,3 +60,17 @@ The partitions' registers still spread over 227 to 270 ps at SS, from an
 accumulator-merge register to a pv bank group register, which the fixed
 1.25 ns step cannot absorb; the ECO changed the top's tree only by the
 load of its new cells.
+
+IR drop, ``python3 checks/ir_drop.py --jobs 1`` (an estimate: TT, every net
+at 0.5 toggles a period, SRAMs at their stated power; 944 s):
+
+    workload  rail  partition %   top %   sum at 1x   at 1.25x   limit %  result
+    shift     VDD         0.044   1.771       1.815     2.269      3.00  within
+    shift     VSS         0.046   1.643       1.689     2.111      3.00  within
+    func      VDD         0.281   7.029       7.310     9.137      3.00  OVER
+    func      VSS         0.260   6.557       6.817     8.521      3.00  OVER
+    ir_drop: FAIL
+
+The figures are r38's within 0.02 points: the ECO's cells add little
+current at the assumed toggle rate. It has not been run with the bench's
+activity.

@@ -76,11 +76,11 @@ the commit it was built from.
 | Top hold in the scan modes | met at SS and FF | -191.7 ps at SS after the func ECO (r42); the ECO's shift and capture phases met it in the flow's timing with 983 and 905 buffers, for 48.8 ps of func setup on global routes, not yet routed (not met) | r41, f0c32c9 |
 | Top sign-off | SIGNOFF PASS | full run, SIGNOFF FAIL: lock, placement, size, structure, design, equiv, crossings, grid, parasitics, corners, bench, coverage, power (244.2 mW with the partitions), macros, exceptions, sdc, rtl, mutants and goals pass; slack, clocks, electrical and gatesim open; routing, drc and lvs fail on router patches that the ECO dropped; ir fails (2.99% against 1.8%, with the partitions' own power now counted); levels fails (the partition's run r27 says FAIL and predates the top's RTL change); constrained failed only on its stale pending row, since removed (not signed off) | r42 on r40, cc8aa35 |
 | Reset X simulation, chain walk | no unknown control output; 16 chains | pass (0 misses); 16 chains of 4,486 to 4,487 flops, every scan enable traced to its port, on the final netlists | r43 on r40 and r26, checks of cc8aa35 |
-| Shift simulation of the final netlists | passes through every chain | not run on the r35 and r26 finals (its Verilator build ran out of memory beside sign-off in r28, and r38 left it out for the same reason) | r28, r38 |
+| Shift simulation of the final netlists | passes through every chain | pass: 16 chains of 4,486 to 4,487 flops, each matched with its polarity, on the r40 top and r26 partition finals (also on the r35 finals) | r43, checks of cc8aa35 |
 | Flat timing | met in every mode at SS and FF | all six mode and corner runs finished: setup -80.9 ps in func at SS (the partition's) and -5.0 ps in shift at SS; hold -32.8 ps in func at SS (the partition's), -242.9 ps (shift, SS) and -220.8 ps (capture, SS), -51.8 to -171.1 ps at FF (not met) | r43 on r40 and r26, checks of cc8aa35 |
 | Shift stagger | 1 ns between domains at SS and FF | at SS 846.9, 891.8, 942.6 and 965.6 ps between domains; at FF 967.3 ps after partition 0, the rest 1,003 ps or more; each partition's registers spread over 227 to 270 ps at SS (not met) | r43 on r40 and r26, checks of cc8aa35 |
 | Clock slew at every clock-tree pin | the SDC's clock-path limit, if any | pass: no mode's SDC limits clock-path transition, so nothing is judged; worst read 321.0 ps at SS, 299.5 ps at FF over 104,388 pins | r28 on r25 and r20, checks of 5a00924 |
-| IR drop of both workloads | 3% per rail with the 1.25 factor | shift 2.27% (VDD) and 2.11% (VSS), within; func 9.12% and 8.52%, over, on an assumed 0.5 toggles a cycle for every net (580.6 mW; the partition's bench workload read 54.5 mW in r27), an estimate on abstract SRAMs (not met) | r38 on r35 and r26, checks of 8b4d1f6 |
+| IR drop of both workloads | 3% per rail with the 1.25 factor | shift 2.27% (VDD) and 2.11% (VSS), within; func 9.14% and 8.52%, over, on an assumed 0.5 toggles a cycle for every net, an estimate on abstract SRAMs (not met) | r43 on r40 and r26, checks of cc8aa35 |
 
 ## Tools
 
