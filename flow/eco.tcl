@@ -106,6 +106,16 @@ proc strip_changed_nets {} {
   puts "eco: $changed nets changed"
 }
 
+# Legalise and globally route what a repair changed, take the changed nets'
+# wires off and write the database for the next phase
+proc save_repair {} {
+  global out
+  legalise_changes
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
+  strip_changed_nets
+  write_db $out/eco_repair.odb
+}
+
 # Hold repair with the delay cells, which no other step may use: the nets
 # that a repair creates have no extracted parasitics, so the slew repair
 # took them for buffers of long wires (run r39: 40 fF on an HB1xp67)
@@ -228,10 +238,7 @@ if {$phase eq "repair"} {
     repair_hold_with_delay_cells
   }
   progress "repair"
-  legalise_changes
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
-  strip_changed_nets
-  write_db $out/eco_repair.odb
+  save_repair
   progress "legalisation"
   exit
 }
@@ -249,10 +256,7 @@ if {$phase eq "hold"} {
   global_route -start_incremental
   repair_hold_with_delay_cells
   report_corner_slack "eco $mode after hold repair"
-  legalise_changes
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
-  strip_changed_nets
-  write_db $out/eco_repair.odb
+  save_repair
   progress "hold repair in $mode mode"
   exit
 }
