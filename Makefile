@@ -20,7 +20,7 @@ STAGES := synth floorplan power_grid place
 PARTITION := $(BUILD)/pba_partition
 TOP := $(BUILD)/tabor_pba
 
-.PHONY: all partition top ci test clean netsim netsim-bad signoff-checks-bad signoff floorplan-check floorplan-check-partition floorplan-check-bad FORCE
+.PHONY: all partition top ci test clean netsim netsim-bad signoff-checks-bad signoff floorplan-check floorplan-check-partition floorplan-check-bad bump-sources FORCE
 all: top-place
 
 # Stage rule: $(1) level, $(2) stage, $(3) inputs, $(4) output, $(5) command.
@@ -241,6 +241,11 @@ clean:
 # the project's own checks
 signoff:
 	bash tests/signoff_all.sh
+
+# The bumps of the top's grid as sign-off's feed points, written into the
+# top's configuration, which is committed with them
+bump-sources: $(TOP)/place.stamp
+	python3 flow/bump_sources.py --bumps $(TOP)/bumps.txt --def $(TOP)/place.def --toml signoff/tabor_pba.toml
 
 # Project tests: model, numeric units, function sign-off at both levels,
 # the partition flow through placement, floorplan checks and early sign-off

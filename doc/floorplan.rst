@@ -79,7 +79,7 @@ the east strip.
 Clock trees
 -----------
 
-Both levels build their trees with the same stage (flow/cts.tcl), in four
+Both levels build their trees with the same stage (flow/cts.tcl), in five
 steps, each from a run:
 
 * The tree is built without insertion-delay balancing. With it, the tree
@@ -105,16 +105,51 @@ steps, each from a run:
   clocked with the top's. This step ran on the r09 tree-stage views (r16
   trial), the r14 tree-stage views (r17) and the routed r20 partition's
   views (r21); in r21 the top's hold repair ran out of its budget.
+* At the top, the port registers of each leaf net (those that meet the
+  pair, token and out ports through logic alone) get a clock buffer of
+  their own, hung like a clock gate on the net whose arrival suits the
+  free registers' mean. On the r35 placement this took the port
+  registers' spread at global route from 196 ps to 98 ps, none of them
+  more than 62.5 ps from their mean (r46). It has not yet been routed.
 
 Power grid
 ----------
 
 Bumps on a 50 um pitch over the whole block feed M9 and M8 straps. The top
 steps down through M7 and M6 straps to the partitions' M5 supply pins and to
-its own rows. Sign-off is given the bumps as the supply sources, not the top
-straps, so the drop it reports includes the path from each bump. The
-partition's own grid is M1 rails and M5 straps, with the SRAMs joined on M4
-and M5.
+its own rows. The partition's own grid is M1 rails and M5 straps, with the
+SRAMs joined on M4 and M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps at the top
+     - Pitch of each net
+   * - M9
+     - pairs of 2.0 um straps, 7 um apart
+     - 50 um, one pair under each column of bumps
+   * - M8
+     - 2.0 um
+     - 6.25 um
+   * - M7
+     - 0.544 um
+     - 10.8 um
+   * - M6
+     - 0.288 um
+     - 10.8 um
+   * - M5
+     - 0.12 um, in the strips and channels
+     - 2.976 um
+
+M8 and M9 carry no signals, and the deck allows their straps 2 um at most.
+M7 and M6 stay sparse, since the buses cross the partitions on them. Each
+bump has a 16 um pad over the M9 pair of its net. The power grid stage
+lists the bumps (``build/tabor_pba/bumps.txt``), and ``make bump-sources``
+writes them into the top's sign-off configuration as five feed points
+along each M9 strap under the pad, so the drop that sign-off reports
+includes the path from each bump. Run it again whenever the grid changes.
+Run r45 compares the grids that were tried.
 
 The requirement of 3% static drop at 1.25 times the larger workload is shared
 out between the levels, since their drops add: 1.8% for the top and 0.6% for

@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--def", dest="def_path", default="build/tabor_pba/place.def", help="any DEF of the level, for its die")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad side in um")
     parser.add_argument("--toml", default="signoff/tabor_pba.toml")
+    parser.add_argument("--check", action="store_true", help="fail if the configuration's feed points differ, and write nothing")
     args = parser.parse_args()
 
     points = feed_points(args.bumps, args.pad, die_height(args.def_path))
@@ -55,6 +56,11 @@ def main():
 
     with open(args.toml) as toml:
         text = toml.read()
+    if args.check:
+        if "\n".join(block) not in text:
+            sys.exit(f"bump_sources: the feed points in {args.toml} are not those of {args.bumps}; run make bump-sources")
+        print(f"bump_sources: the feed points in {args.toml} are those of {args.bumps}")
+        return
     if BEGIN in text:
         if END not in text:
             sys.exit(f"bump_sources: {args.toml} has the begin marker without the end marker")

@@ -130,10 +130,11 @@ proc repair_hold_with_delay_cells {} {
   }
 }
 
-# An input port that meets logic directly gets a buffer next to it. The
-# flow buffers no ports itself, and repair buffers only the nets that need
-# it, so a few ports reach the routed design unbuffered.
-proc buffer_input_ports {cell} {
+# A port that meets logic directly gets a buffer next to it. The flow
+# buffers no ports itself, and repair buffers only the nets that need it, so
+# a few ports reach the routed design unbuffered (run r42: 17 outputs, the
+# scan outputs among them, which the partitions drive).
+proc buffer_ports {cell} {
   global block
   set added 0
   set clock_ports {}
@@ -143,7 +144,8 @@ proc buffer_input_ports {cell} {
     }
   }
   foreach port [$block getBTerms] {
-    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} {
+    set direction [$port getIoType]
+    if {$direction ni {INPUT OUTPUT} || [$port getSigType] ne "SIGNAL"} {
       continue
     }
     set net [$port getNet]
@@ -157,7 +159,10 @@ proc buffer_input_ports {cell} {
     set bare 0
     foreach term [$net getITerms] {
       set master [[$term getInst] getMaster]
-      if {![$master isBlock] && ![string match "BUF*" [$master getName]]} {
+      if {$direction eq "INPUT" && ![$master isBlock] && ![string match "BUF*" [$master getName]]} {
+        set bare 1
+      }
+      if {$direction eq "OUTPUT" && [$term isOutputSignal] && ![string match "BUF*" [$master getName]]} {
         set bare 1
       }
     }
@@ -167,7 +172,7 @@ proc buffer_input_ports {cell} {
       set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
       insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
         -buffer_name "eco_port_[incr added]"
-      puts "eco: input port [$port getName] buffered"
+      puts "eco: [string tolower $direction] port [$port getName] buffered"
     }
   }
   return $added
@@ -208,8 +213,15 @@ proc run_phase {phase {mode ""}} {
 # by the kernel for memory beside the waiting repair session
 if {$phase eq "driver"} {
   run_phase repair
-  foreach mode $eco_hold_modes {
-    run_phase hold $mode
+  if {[llength $eco_hold_modes] > 0} {
+    for {set round 1} {$round <= $eco_scan_rounds} {incr round} {
+      foreach mode $eco_hold_modes {
+        run_phase hold $mode
+      }
+      if {"setup" in $eco_repairs} {
+        run_phase setup
+      }
+    }
   }
   run_phase route
   exit
@@ -226,7 +238,7 @@ if {$phase eq "repair"} {
   remove_fillers
   global_route -start_incremental
   if {"ports" in $eco_repairs} {
-    puts "eco: [buffer_input_ports $eco_port_buffer] input ports buffered"
+    puts "eco: [buffer_ports $eco_port_buffer] ports buffered"
   }
   if {"design" in $eco_repairs} {
     repair_design
@@ -258,6 +270,23 @@ if {$phase eq "hold"} {
   report_corner_slack "eco $mode after hold repair"
   save_repair
   progress "hold repair in $mode mode"
+  exit
+}
+
+if {$phase eq "setup"} {
+  # Repair func setup again after the scan modes' hold repairs, which also
+  # put buffers on func paths (run r41: setup -99.8 ps became -148.6 ps on
+  # global routes). No buffer is removed, so the hold buffers stay.
+  read_design $out/eco_repair.odb func
+  estimate_parasitics -global_routing
+  report_corner_slack "eco before the second setup repair"
+  take_snapshot
+  global_route -start_incremental
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -max_passes 5 -setup_margin $eco_setup_margin
+  estimate_parasitics -global_routing
+  report_corner_slack "eco after the second setup repair"
+  save_repair
+  progress "second setup repair"
   exit
 }
 

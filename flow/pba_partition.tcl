@@ -71,6 +71,8 @@ set macro_grids {
 }
 set upper_layer_resistance {}
 set bump_layers {}
+set bump_pitch 0
+set bump_size 0
 
 # Placement
 set tap_distance 25

@@ -21,6 +21,8 @@ set clock_tree_options {-no_insertion_delay}
 set gate_move_threshold_ps 20
 set gate_reach_um 40
 set early_wire_ps_per_um 0.2
+set port_register_ports {}
+set port_clock_buffer BUFx8_ASAP7_75t_L
 set early_clock_pins {}
 set hold_margin 15
 set hold_buffer_percent 20

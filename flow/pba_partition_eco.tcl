@@ -20,8 +20,10 @@ set eco_repairs {}
 # repair (none at this level)
 set eco_slew_free_ports {}
 
-# Scan modes whose hold the ECO also repairs after the func repair
+# Scan modes whose hold the ECO also repairs after the func repair, and the
+# rounds of that repair
 set eco_hold_modes {}
+set eco_scan_rounds 0
 
 # Setup repair aims this far past zero, since the flow's extraction and
 # sign-off's differ by a few picoseconds

@@ -68,16 +68,21 @@ foreach partition {0 1 2 3} {
 }
 set pin_spacing_tracks 2
 
-# Power grid from the bumps: M9 and M8 on the 50 um bump pitch, M7 and M6
-# sparse to leave their tracks for the buses, M5 in the strips and channels
+# Power grid from the bumps: M9 in pairs of straps on the 50 um bump pitch,
+# M8 at an eighth of it, M7 and M6 sparse to leave their tracks for the
+# buses, M5 in the strips and channels. The deck allows M8 and M9 straps of
+# 2 um at most. Fed at the bumps, the stock single M9 and M8 straps dropped
+# 2.99% at the partitions' supply pins against the top's 1.8% (run r45); the
+# pairs on M9 and the dense M8 dropped 1.40%.
 set grid_pin_layers {M9}
 set rail_width 0.018
 set grid_straps {
   M5 {width 0.12 spacing 0.072 pitch 2.976 offset 1.5}
   M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
   M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
-  M8 {width 1.6 spacing 23.4 pitch 50.0 offset 10.0}
-  M9 {width 1.6 spacing 23.4 pitch 50.0 offset 10.0}
+  M8 {width 2.0 spacing 1.125 pitch 6.25 offset 10.0}
+  M9 {width 2.0 spacing 23.0 pitch 50.0 offset 7.0}
+  M9 {width 2.0 spacing 23.0 pitch 50.0 offset 14.0}
 }
 set grid_connects {
   {M1 M2}
@@ -92,8 +97,11 @@ set macro_grids {
   partition {cells {pba_partition} connect {M5 M6}}
 }
 
-# Bumps stand where a net's M9 and M8 straps cross
+# Bumps on the 50 um pitch, each with a 16 um pad over the straps where a
+# net's M9 and M8 cross
 set bump_layers {M9 M8}
+set bump_pitch 50.0
+set bump_size 16.0
 
 # The kit gives M8 and M9 no resistance, which stops the grid analysis
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}

@@ -48,6 +48,12 @@ foreach partition {0 1 2 3} {
   lappend early_clock_pins "g_partition_clock\\\[$partition\\\].u_partition_clock_mux.u_mux" A1
 }
 set early_wire_ps_per_um 0.2
+# The port registers of these ports get a clock buffer for each leaf net
+# (flow/cts.tcl). Before this the port registers' arrivals spread from
+# 752.6 to 948.6 ps at global route, 76 of 239 registers more than 62.5 ps
+# from their mean, and after it from 783.9 to 881.6 ps (run r46).
+set port_register_ports {pair_* token_* out_*}
+set port_clock_buffer BUFx8_ASAP7_75t_L
 set hold_margin 15
 set hold_buffer_percent 20
 # Delay cells for hold repair, which the kit's dont-use list bars

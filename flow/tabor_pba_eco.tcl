@@ -17,6 +17,14 @@ set eco_slew_free_ports {test_mode 0 scan_clock_select 0}
 # (run r39).
 set eco_hold_modes {shift capture}
 
+# Rounds of hold repair in the scan modes, each followed by a func setup
+# repair that keeps the hold buffers. Some paths need delay in a scan mode
+# that func setup cannot spare. After two rounds func setup was +8.8 ps and
+# hold at FF +0.1 ps in shift and +8.9 ps in capture, on the flow's
+# estimates, and a third round of six hold buffers cost func setup 52.8 ps
+# (run r47).
+set eco_scan_rounds 2
+
 # Setup repair aims this far past zero, since the flow's extraction and
 # sign-off's differ by a few picoseconds
 set eco_setup_margin 10

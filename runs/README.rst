@@ -414,3 +414,43 @@ the top).
      - n/a
      - n/a
      - chain walk, reset X and shift simulation pass; flat timing, stagger and IR (func) fail
+   * - r45
+     - r40 layout (ebdca96) with trial grids, sign-off of e25a739
+     - tabor_pba, power grid only
+     - sign-off power and ir on each trial grid
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drop 2.99% (r40 grid) to 1.40% (M8 at 6.25 um, M9 pairs), fed at the bumps
+   * - r46
+     - port clock buffers on 174e68e, on r35's placement
+     - tabor_pba
+     - clock tree and global route (two trials)
+     - +7.9
+     - 0.00
+     - -42.5 (SS), -86.3 (FF)
+     - 0
+     - n/a
+     - port registers 783.9 to 881.6 ps, none over 62.5 ps from their mean (76 before)
+   * - r47
+     - setup phase on 174e68e, on r44's repaired database
+     - tabor_pba
+     - ECO setup phase on global routes
+     - +8.8 (global routes, after two rounds)
+     - 0.00
+     - +0.1 (shift, FF), +8.9 (capture, FF)
+     - n/a
+     - n/a
+     - 191 cells resized, 77 buffers over two rounds
+   * - r49
+     - 495cd47 to 2fee2fb (flow of r45 to r47), on the r26 partition views
+     - tabor_pba
+     - floorplan to the tree stage (stopped)
+     - -204.5 to -104.4 (after the tree, four variants)
+     - -0.67 to -1.21
+     - -73.6 (SS), -88.0 (FF)
+     - n/a
+     - n/a
+     - new placement put the credit counter 500 um from out_ready

@@ -12,6 +12,7 @@ check signoff_partition signoff run signoff/pba_partition.toml -j 4 --record --o
 
 # Build the top on the routed partition's views, then sign it off in full
 check flow_top make THREADS=8 top-final
+check bump_sources python3 flow/bump_sources.py --check
 check signoff_top signoff run signoff/tabor_pba.toml -j 4 --record --out build/signoff/tabor_pba
 
 # Hold the placed levels to the floorplan targets
