@@ -33,8 +33,8 @@ added cases S1 to S4. Each row gives the failing case, its severity, the fix
      - On a block's first tile the merge writes o = pv without reading, and
        m_o and l_o start afresh.
      - ``test=nan_then_clean`` (a NaN job, then a clean job checked bit for
-       bit); gate simulation from random starts (issue of the next
-       milestone).
+       bit); sign-off's gate-level simulation from random starts, which
+       passes on the partition's netlists (r36) and the top's (r51).
    * - R3
      - Heads 0 and 1 in one 256x64 SRAM give only two FP32 values a cycle
        in dimension order.

@@ -570,9 +570,19 @@ module accumulator_merge (
     end
   end
 
+  // Checks begin once the reset has acted: from power-up the registers hold
+  // any value until the synchronized reset reaches them. Simulation only:
+  // synthesis ignores assertions, and this register then has no load.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check row and grant order
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(row_done && queue_count == 2'd2))
         else $error("row_done with two rows already waiting");
       assert (!row_done || row_index == row + 3'(queue_count))

@@ -149,10 +149,20 @@ module dot_engine
     end
   end
 
+  // Checks begin once the reset has acted: from power-up the registers hold
+  // any value until the synchronized reset reaches them. Simulation only:
+  // synthesis ignores assertions, and this register then has no load.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // The score unit stores head 0 of a key 18 cycles after beat 0, so the key's bias must come at least 19 cycles
   // after that beat.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(bias_valid && score_age[bias_tag[4]] < 5'd19))
         else $error("bias of key %0d before its scores are ready", bias_tag[7:4]);
     end
@@ -160,7 +170,7 @@ module dot_engine
 
   // check the bank handshake
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       for (int b = 0; b < 2; b++) begin
         assert (!(bank_frozen[b] && (max_write[4*b +: 4] != 4'd0 || sum_write[4*b +: 4] != 4'd0
                                       || group_write[16*b +: 16] != 16'd0)))

@@ -506,9 +506,19 @@ module softmax_update
     end
   end
 
+  // Checks begin once the reset has acted: from power-up the registers hold
+  // any value until the synchronized reset reaches them. Simulation only:
+  // synthesis ignores assertions, and this register then has no load.
+  logic checks_armed = 1'b0;
+  always @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the bias spacing and the state hazards
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_armed) begin
       assert (!(bias_valid && context_active[bias_tag[4]]))
         else $error("bias for key %0d while the key two before is still updating", bias_tag[7:4]);
       assert (!(bias_valid && context_active[!bias_tag[4]]

@@ -8,7 +8,7 @@ routes from the global-route stage on. Hold is the worst hold slack, with
 ideal clocks up to placement and at the worse of SS and FF with the built
 tree after it. A record of each run that decided something is in this
 folder. ``runs/signoff.csv`` holds the figures that ``signoff run --record``
-wrote from the last full sign-off runs (r27 for the partition, r42 for
+wrote from the last full sign-off runs (r27 for the partition, r48 for
 the top).
 
 .. list-table::
@@ -414,6 +414,16 @@ the top).
      - n/a
      - n/a
      - chain walk, reset X and shift simulation pass; flat timing, stagger and IR (func) fail
+   * - r44
+     - 174e68e (SDC of cc8aa35), on r35
+     - tabor_pba
+     - ECO in phases, extraction, GDS
+     - -73.6 (after extraction)
+     - -1.27
+     - +30.0 (SS), -11.2 (FF)
+     - n/a
+     - 0 router violations after 8 passes
+     - 87% of the core
    * - r45
      - r40 layout (ebdca96) with trial grids, sign-off of e25a739
      - tabor_pba, power grid only
@@ -444,6 +454,16 @@ the top).
      - n/a
      - n/a
      - 191 cells resized, 77 buffers over two rounds
+   * - r48
+     - e25a739 on r44
+     - tabor_pba, sign-off in full
+     - sign-off
+     - -95.6 (func, SS)
+     - -2.18
+     - -11.2 (FF, every mode); scan modes met at SS
+     - n/a
+     - routing, drc and lvs pass (failed only on their stale rows)
+     - slack, clocks, electrical, ir, gatesim, levels open
    * - r49
      - 495cd47 to 2fee2fb (flow of r45 to r47), on the r26 partition views
      - tabor_pba
@@ -454,3 +474,13 @@ the top).
      - n/a
      - n/a
      - new placement put the credit counter 500 um from out_ready
+   * - r51
+     - RTL with guarded partition assertions, on r44
+     - tabor_pba, gatesim
+     - sign-off gatesim
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18 of 18 items pass

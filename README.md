@@ -14,16 +14,18 @@ at full size. The partition routes in detail with no errors and has its
 GDS and per-corner views (r26), with setup 80.9 ps short at SS and hold
 not met; its full sign-off run (r27) fails on size, slack, electrical and
 clocks. The top is routed on the r26 partition views (r35) and has been
-through the timing ECO, whose repair is routed by taking every wire off
-and routing the whole design again from its guides (r40). Its full
-sign-off run on that layout (r42) fails on routing, drc, lvs, ir and
-levels, and slack, clocks, electrical and gatesim stay open. The routing,
-drc and lvs misses come from an ECO that extracted before writing its
-database, which the ECO stage now avoids; that stage, which also repairs
-hold in the scan modes, has not yet been run to the end (r41). The open
-items are listed below.
+through the phased timing ECO, which repairs func timing and the scan
+modes' hold and then routes the whole design again from its guides (r44).
+Its full sign-off run on that layout (r48) passes routing, drc and lvs,
+and leaves slack (setup -95.6 ps on out_ready, hold -11.2 ps at FF),
+clocks, electrical, ir and levels open; the top's gate-level simulation
+passes once the partition's assertions wait for the reset (r51). The flow
+now has a denser grid, port-register clock buffers and a func setup phase
+in the ECO (8df4070), tried in r45 to r47 but not yet in a routed layout:
+the top rebuilt with them got a worse placement (r49), and the partition
+is to be rebuilt first. The open items are listed below.
 
-![Routed top level after the ECO](runs/images/r40_tabor_pba_final.png)
+![Routed top level after the ECO](runs/images/r44_tabor_pba_final.png)
 
 ## Documents
 
@@ -71,10 +73,14 @@ the commit it was built from.
 | Top after its tree | met at SS and FF | setup -0.7 ps at SS, hold -58.0 ps at SS and -72.0 ps at FF with 138 hold buffers, on the r26 views; the output FIFO's gated registers are clocked about 180 ps after the free ones (not met) | r31 (r35 repeats it), 58d1c11 |
 | Top after global route, routed partition's views | no overflow, timing nearly met | no overflow; setup +5.4 ps at SS; hold -38.8 ps at SS, -81.9 ps at FF | r35 on r26 views, 58d1c11 |
 | Top detailed route | no violations | no router violations after 7 passes, 401,633 vias, 1 h 41 min of routing, 15.1 GB | r35 on r26 views, 58d1c11 |
-| Top ECO | setup and hold met after routing, no router violations | repair of 53 port buffers, 279 slew buffers and 4,227 hold buffers, the whole design routed again from its guides with 0 violations after 7 passes (1 h 30 min); the incremental route of the changed nets alone failed (180,458 violations at 10% of the first pass) | r39 (ebdca96 and earlier), r40 (ebdca96) |
-| Top after extraction | met at SS and FF | setup -70.0 ps at SS (TNS -1.25 ns, stream ports); hold +11.7 ps at SS and -30.3 ps at FF (not met; r35 without ECO: setup +65.9 ps, hold -116.6 and -118.2 ps) | r40, ebdca96 and cc8aa35 |
-| Top hold in the scan modes | met at SS and FF | -191.7 ps at SS after the func ECO (r42); the ECO's shift and capture phases met it in the flow's timing with 983 and 905 buffers, for 48.8 ps of func setup on global routes, not yet routed (not met) | r41, f0c32c9 |
-| Top sign-off | SIGNOFF PASS | full run, SIGNOFF FAIL: lock, placement, size, structure, design, equiv, crossings, grid, parasitics, corners, bench, coverage, power (244.2 mW with the partitions), macros, exceptions, sdc, rtl, mutants and goals pass; slack, clocks, electrical and gatesim open; routing, drc and lvs fail on router patches that the ECO dropped; ir fails (2.99% against 1.8%, with the partitions' own power now counted); levels fails (the partition's run r27 says FAIL and predates the top's RTL change); constrained failed only on its stale pending row, since removed (not signed off) | r42 on r40, cc8aa35 |
+| Top ECO | setup and hold met after routing, no router violations | the phased stage of 174e68e: func repair (53 port buffers, 99 slew and 4,227 hold buffers), hold repair in shift (983) and capture (905), a second slew repair (180), then the whole design routed again from its guides with 0 violations after 8 passes (1 h 37 min, 18.3 GB) | r44, 174e68e |
+| Top after extraction | met at SS and FF | setup -73.6 ps at SS (TNS -1.27 ns, out_ready into out_data); hold +30.0 ps at SS and -11.2 ps at FF (not met; r40 with the func repair only: -70.0, +11.7 and -30.3 ps) | r44, 174e68e |
+| Top hold in the scan modes | met at SS and FF | met at SS and TT in sign-off; -11.2 ps at FF in shift and capture, on the same output-stage path as in func (r42: -191.7 ps at SS) | r48 on r44, e25a739 |
+| Top func setup after the scan modes' hold repair | met | a setup phase after each scan-mode hold round took func setup on global routes from -148.6 to +8.8 ps, with hold at FF +0.1 ps (shift) and +8.9 ps (capture) in the flow's timing; committed, not yet routed | r47 on r44's repair, 8df4070 |
+| Top IR drop, fed at the bumps | 1.8% (the top's share of 3%) | 2.99% (VDD) and 2.81% (VSS) on the r44 layout; the denser M8 and paired M9 of 8df4070 read 1.40% and 1.28% on the r40 layout with its grid rebuilt (not yet in a routed layout) | r48 on r44; r45 |
+| Top port-register skew | 62.5 ps from the mean | 117.1 ps at SS on r44 (not met); a clock buffer for each leaf net's port registers put none over at global route on the r35 placement (r46), and the new grid's placement (r49) moved the credit counter 500 um from out_ready | r48, r46, r49 |
+| Top sign-off | SIGNOFF PASS | full run, SIGNOFF FAIL only on three stale pending rows (routing, drc, lvs, since removed; 20 checks pass, among them routing, drc, lvs, crossings, equiv, rtl, mutants, power at 244.4 mW and goals); slack, clocks, electrical, ir, gatesim and levels open (not signed off) | r48 on r44, e25a739 |
+| Top gate-level simulation | every bench run from random starts | 18 of 18 items pass on r44's synthesized and final netlists, with the partition modules' assertions waiting for the reset (r48 without that: 0 of 18) | r51 (signoff --only gatesim) on r44 |
 | Reset X simulation, chain walk | no unknown control output; 16 chains | pass (0 misses); 16 chains of 4,486 to 4,487 flops, every scan enable traced to its port, on the final netlists | r43 on r40 and r26, checks of cc8aa35 |
 | Shift simulation of the final netlists | passes through every chain | pass: 16 chains of 4,486 to 4,487 flops, each matched with its polarity, on the r40 top and r26 partition finals (also on the r35 finals) | r43, checks of cc8aa35 |
 | Flat timing | met in every mode at SS and FF | all six mode and corner runs finished: setup -80.9 ps in func at SS (the partition's) and -5.0 ps in shift at SS; hold -32.8 ps in func at SS (the partition's), -242.9 ps (shift, SS) and -220.8 ps (capture, SS), -51.8 to -171.1 ps at FF (not met) | r43 on r40 and r26, checks of cc8aa35 |
@@ -109,44 +115,44 @@ when the hash of their inputs changes.
 
 ## Open items
 
-- The ECO stage as committed (f0c32c9) has not run to the end. It repairs
-  in func mode, then hold in shift and capture mode, each phase in an
-  openroad session of its own, and routes the whole design again from its
-  guides. Its parts ran in r40 and r41, but r41's router was stopped by
-  the kernel for memory, and r40's stage extracted before writing its
-  database, which dropped the router's patches (minimum-area and corner
-  spacing errors in r42's routing check, one wire missing from the GDS).
-  The scan modes' hold buffers cost 48.8 ps of func setup on global routes
-  (r41); a func setup repair that keeps them is the next step. Routing only
-  the changed nets into the kept wires fails (180,458 violations at 10% of
-  the router's first pass, r39), for a reason not found. The partition's
-  repairs stay off until the partition is rebuilt.
+- The top's placement moved with the grid of 8df4070 (r49): with only the
+  M8 and M9 straps changed, global placement put the output credit counter
+  and its grant logic in the channel between partitions 0 and 1, 500 um
+  from out_ready, and setup after the tree fell to -204.5 ps on that path
+  (-104.4 to -177.7 ps with port clock buffers). Moving the six credit
+  registers beside the port after placement, or fencing the egress into
+  the east strip (repair could then not buffer its nets), made it worse.
+  The placement needs a constraint that keeps the egress beside its ports
+  before the top is built again; every stage before placement that changes
+  perturbs it. The committed flow has not been run past the tree stage.
+- The top (r44, r48): setup -95.6 ps in func at SS, from out_ready into
+  the out_data registers through hold buffers, since the out_data
+  registers are clocked up to 117 ps from the registers' mean (port skew
+  against 62.5 ps); hold -11.2 ps at FF in every mode between two output
+  stages; 86 slew pins at SS (worst 0.472 ns) and 17 unbuffered output
+  ports. The port clock buffers (r46), output-port buffers and the func
+  setup phase (r47) that address these are committed but not yet in a
+  routed layout. Static IR drop at the partitions is 2.99% against 1.8%
+  on r44's grid; the grid of 8df4070 read 1.40% on r40's layout (r45).
 - Partition timing after routing: setup -80.9 ps at SS with 5.2 ns of
   negative slack, hold -32.8 ps at SS and -51.8 ps at FF, 109 slew pins
   (r26, r27). One port register is 0.7 ps over the port-skew bar. The
   partition's detailed routing needs 45.6 GB of the machine's 47, so
   nothing runs beside it.
-- The top (r40, r42): setup -90.0 ps in func at SS, from out_ready into
-  the out_data registers through hold buffers; the out_data registers are
-  clocked late (port skew 115.6 ps against 62.5 ps), as are the output
-  FIFO's 32 clock gates, which find no tree net near their target
-  (runs/r30_top_clock_tree_trials.rst; a clock buffer of its own for that
-  group is the likely cure, not tried). Hold in func misses by 30.3 ps at
-  FF. 120 slew pins at SS (worst 0.469 ns), and 17 output ports leave a
-  register unbuffered. Static IR drop at the partitions is 2.99% against
-  1.8% once their own power (54.5 mW each, r27) is counted.
-- Gate-level simulation at the top takes the partition as its RTL, whose
-  own assertions fire from random starts (softmax_update first). The same
-  wait for the reset that the top's modules now have (15615d7) is needed in
-  the partition's modules; it changes the partition RTL, and the partition
-  is then rebuilt from synthesis (the synthesized netlist was not the same
-  byte for byte when tried).
+- The partition modules' assertions now wait until the reset has acted,
+  as the top's do, and the top's gate-level simulation then passes 18 of
+  18 items on r44's netlists with the partition as its RTL (r51). The
+  partition's synthesis differs from r26's netlist after that change (in
+  ABC's mapping, not in its registers), so the partition is to be rebuilt
+  from synthesis, and the top after it.
 - The shift stagger fails: at SS the partitions' shift clocks reach their
   registers over 230 to 274 ps, and the gaps between domains are 819 to
   950 ps against 1 ns (r38). The partition's tree has to clock its
   registers within a narrower window, which means a partition rebuild.
-- Flat timing fails (r43): hold in the scan modes (-242.9 ps in shift at
-  SS), and the partition's own setup and hold. IR drop is over for the
+- Flat timing fails (r50 on r44): setup -81.8 ps and hold -32.8 ps at SS
+  and -51.8 ps at FF in every mode, the worst hold equal to the
+  partition's own (r27); the top's scan-mode hold misses of r43 (-242.9 ps
+  in shift at SS) are no longer the worst. IR drop is over for the
   functional workload at an assumed toggle rate and has not been run with
   the bench's activity.
 - Both levels are above their planned size. The numerics that the
@@ -162,5 +168,5 @@ when the hash of their inputs changes.
 - In the scan modes the stream port gates follow the core reset synchronizer,
   so the stream ports follow `rst_n` three edges late there (doc/interface.rst,
   Resets). Not tested.
-- RTL is not frozen: the partition's assertions need the reset wait, and
-  two dead registers in `softmax_update` are to go at the same change.
+- RTL is not frozen: two dead registers in `softmax_update` are to go
+  before the partition is rebuilt.
