@@ -474,6 +474,16 @@ the top).
      - n/a
      - n/a
      - new placement put the credit counter 500 um from out_ready
+   * - r50
+     - checks of ed0b898 on r44 and r26
+     - both levels flat, own checks
+     - own checks
+     - -81.8 (func, SS, flat)
+     - -22.46
+     - -32.8 (SS), -51.8 (FF), flat, every mode
+     - n/a
+     - n/a
+     - chain walk, reset X, shift simulation and clock slew pass; flat timing and stagger fail
    * - r51
      - RTL with guarded partition assertions, on r44
      - tabor_pba, gatesim

@@ -81,12 +81,12 @@ the commit it was built from.
 | Top port-register skew | 62.5 ps from the mean | 117.1 ps at SS on r44 (not met); a clock buffer for each leaf net's port registers put none over at global route on the r35 placement (r46), and the new grid's placement (r49) moved the credit counter 500 um from out_ready | r48, r46, r49 |
 | Top sign-off | SIGNOFF PASS | full run, SIGNOFF FAIL only on three stale pending rows (routing, drc, lvs, since removed; 20 checks pass, among them routing, drc, lvs, crossings, equiv, rtl, mutants, power at 244.4 mW and goals); slack, clocks, electrical, ir, gatesim and levels open (not signed off) | r48 on r44, e25a739 |
 | Top gate-level simulation | every bench run from random starts | 18 of 18 items pass on r44's synthesized and final netlists, with the partition modules' assertions waiting for the reset (r48 without that: 0 of 18) | r51 (signoff --only gatesim) on r44 |
-| Reset X simulation, chain walk | no unknown control output; 16 chains | pass (0 misses); 16 chains of 4,486 to 4,487 flops, every scan enable traced to its port, on the final netlists | r43 on r40 and r26, checks of cc8aa35 |
-| Shift simulation of the final netlists | passes through every chain | pass: 16 chains of 4,486 to 4,487 flops, each matched with its polarity, on the r40 top and r26 partition finals (also on the r35 finals) | r43, checks of cc8aa35 |
-| Flat timing | met in every mode at SS and FF | all six mode and corner runs finished: setup -80.9 ps in func at SS (the partition's) and -5.0 ps in shift at SS; hold -32.8 ps in func at SS (the partition's), -242.9 ps (shift, SS) and -220.8 ps (capture, SS), -51.8 to -171.1 ps at FF (not met) | r43 on r40 and r26, checks of cc8aa35 |
-| Shift stagger | 1 ns between domains at SS and FF | at SS 846.9, 891.8, 942.6 and 965.6 ps between domains; at FF 967.3 ps after partition 0, the rest 1,003 ps or more; each partition's registers spread over 227 to 270 ps at SS (not met) | r43 on r40 and r26, checks of cc8aa35 |
-| Clock slew at every clock-tree pin | the SDC's clock-path limit, if any | pass: no mode's SDC limits clock-path transition, so nothing is judged; worst read 321.0 ps at SS, 299.5 ps at FF over 104,388 pins | r28 on r25 and r20, checks of 5a00924 |
-| IR drop of both workloads | 3% per rail with the 1.25 factor | shift 2.27% (VDD) and 2.11% (VSS), within; func 9.14% and 8.52%, over, on an assumed 0.5 toggles a cycle for every net, an estimate on abstract SRAMs (not met) | r43 on r40 and r26, checks of cc8aa35 |
+| Reset X simulation, chain walk | no unknown control output; 16 chains | pass (0 misses); 16 chains of 4,486 to 4,487 flops, every scan enable traced to its port, on the final netlists | r50 on r44 and r26, checks of ed0b898 |
+| Shift simulation of the final netlists | passes through every chain | pass: 16 chains of 4,486 to 4,487 flops, each matched with its polarity, on the r44 top and r26 partition finals (also on the r40 and r35 finals) | r50, checks of ed0b898 |
+| Flat timing | met in every mode at SS and FF | all six mode and corner runs finished: setup -81.8 ps in func at SS and +11.4 ps in shift; hold -32.8 ps at SS and -51.8 ps at FF in every mode, the partition's own worst (r43 on r40: -242.9 ps in shift at SS) (not met) | r50 on r44 and r26, checks of ed0b898 |
+| Shift stagger | 1 ns between domains at SS and FF | at SS 836.6, 944.9, 919.6 and 983.5 ps between domains; at FF 959.1 ps after partition 0, the rest 1,026.8 ps or more; each partition's registers spread over 268 ps at SS (not met) | r50 on r44 and r26, checks of ed0b898 |
+| Clock slew at every clock-tree pin | the SDC's clock-path limit, if any | pass: no mode's SDC limits clock-path transition, so nothing is judged; worst read 306.7 ps at SS, 296.8 ps at FF over 104,115 pins | r50 on r44 and r26, checks of ed0b898 |
+| IR drop of both workloads | 3% per rail with the 1.25 factor | shift 2.27% (VDD) and 2.11% (VSS), within; func 9.14% and 8.52%, over, on an assumed 0.5 toggles a cycle for every net, an estimate on abstract SRAMs; fed at each bump point of r44's grid (not met) | r50 on r44 and r26, checks of ed0b898 |
 
 ## Tools
 
@@ -100,7 +100,7 @@ tests.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run: model and unit tests, the netlist checks' bad inputs, function sign-off with coverage and mutants at both levels, the partition flow through placement, floorplan checks and early sign-off (30.5 minutes in a dry run on a clean clone of 6377ffb) |
+| `make test` | the CI run: model and unit tests, the netlist checks' bad inputs, function sign-off with coverage and mutants at both levels, the partition flow through placement, floorplan checks and early sign-off (30.4 minutes in a dry run on a clean clone of ed0b898) |
 | `make signoff` | both levels to GDS, the sign-off command in full at each level, then the project's own checks (tests/signoff_all.sh) |
 | `make partition-final` | the partition from synthesis through scan stitching, clock tree, global and detailed routing, the timing ECO, extraction, GDS and its views at SS, TT and FF |
 | `make top-final` | the top on the routed partition's views, to GDS (`PARTITION_VIEWS=cts` or `placed` starts it early on the partition's tree-stage or placed views) |
@@ -145,10 +145,10 @@ when the hash of their inputs changes.
   partition's synthesis differs from r26's netlist after that change (in
   ABC's mapping, not in its registers), so the partition is to be rebuilt
   from synthesis, and the top after it.
-- The shift stagger fails: at SS the partitions' shift clocks reach their
-  registers over 230 to 274 ps, and the gaps between domains are 819 to
-  950 ps against 1 ns (r38). The partition's tree has to clock its
-  registers within a narrower window, which means a partition rebuild.
+- The shift stagger fails: at SS each partition clocks its registers over
+  268 ps, and the gaps between domains are 836.6 to 983.5 ps against 1 ns
+  (r50). The partition's tree has to clock its registers within a
+  narrower window, which means a partition rebuild.
 - Flat timing fails (r50 on r44): setup -81.8 ps and hold -32.8 ps at SS
   and -51.8 ps at FF in every mode, the worst hold equal to the
   partition's own (r27); the top's scan-mode hold misses of r43 (-242.9 ps
