@@ -77,10 +77,10 @@ the commit it was built from.
 | Top after extraction | met at SS and FF | setup -73.6 ps at SS (TNS -1.27 ns, out_ready into out_data); hold +30.0 ps at SS and -11.2 ps at FF (not met; r40 with the func repair only: -70.0, +11.7 and -30.3 ps) | r44, 174e68e |
 | Top hold in the scan modes | met at SS and FF | met at SS and TT in sign-off; -11.2 ps at FF in shift and capture, on the same output-stage path as in func (r42: -191.7 ps at SS) | r48 on r44, e25a739 |
 | Top func setup after the scan modes' hold repair | met | a setup phase after each scan-mode hold round took func setup on global routes from -148.6 to +8.8 ps, with hold at FF +0.1 ps (shift) and +8.9 ps (capture) in the flow's timing; committed, not yet routed | r47 on r44's repair, 8df4070 |
-| Top IR drop, fed at the bumps | 1.8% (the top's share of 3%) | 2.99% (VDD) and 2.81% (VSS) on the r44 layout; the denser M8 and paired M9 of 8df4070 read 1.40% and 1.28% on the r40 layout with its grid rebuilt (not yet in a routed layout) | r48 on r44; r45 |
-| Top port-register skew | 62.5 ps from the mean | 117.1 ps at SS on r44 (not met); a clock buffer for each leaf net's port registers put none over at global route on the r35 placement (r46), and the new grid's placement (r49) moved the credit counter 500 um from out_ready | r48, r46, r49 |
+| Top IR drop, fed at the bumps | 1.8% (the top's share of 3%) | 2.99% (VDD) and 2.81% (VSS) on the r44 layout; the denser M8 and paired M9 of 8df4070 read 1.40% and 1.28% on the r40 layout with its grid rebuilt (not yet in a routed layout) | r48 on r44 (e25a739); r45 (grids of 8df4070, configuration of e25a739) |
+| Top port-register skew | 62.5 ps from the mean | 117.1 ps at SS on r44 (not met); a clock buffer for each leaf net's port registers put none over at global route on the r35 placement (r46), and the new grid's placement (r49) moved the credit counter 500 um from out_ready | r48 (e25a739); r46 (flow of 495cd47); r49 (495cd47 to 2fee2fb) |
 | Top sign-off | SIGNOFF PASS | full run, SIGNOFF FAIL only on three stale pending rows (routing, drc, lvs, since removed; 20 checks pass, among them routing, drc, lvs, crossings, equiv, rtl, mutants, power at 244.4 mW and goals); slack, clocks, electrical, ir, gatesim and levels open (not signed off) | r48 on r44, e25a739 |
-| Top gate-level simulation | every bench run from random starts | 18 of 18 items pass on r44's synthesized and final netlists, with the partition modules' assertions waiting for the reset (r48 without that: 0 of 18) | r51 (signoff --only gatesim) on r44 |
+| Top gate-level simulation | every bench run from random starts | 18 of 18 items pass on r44's synthesized and final netlists, with the partition modules' assertions waiting for the reset (r48 without that: 0 of 18) | r51 (signoff --only gatesim) on r44, ed0b898 |
 | Reset X simulation, chain walk | no unknown control output; 16 chains | pass (0 misses); 16 chains of 4,486 to 4,487 flops, every scan enable traced to its port, on the final netlists | r50 on r44 and r26, checks of ed0b898 |
 | Shift simulation of the final netlists | passes through every chain | pass: 16 chains of 4,486 to 4,487 flops, each matched with its polarity, on the r44 top and r26 partition finals (also on the r40 and r35 finals) | r50, checks of ed0b898 |
 | Flat timing | met in every mode at SS and FF | all six mode and corner runs finished: setup -81.8 ps in func at SS and +11.4 ps in shift; hold -32.8 ps at SS and -51.8 ps at FF in every mode, the partition's own worst (r43 on r40: -242.9 ps in shift at SS) (not met) | r50 on r44 and r26, checks of ed0b898 |
