@@ -71,3 +71,103 @@ proc free_scan_ports {} {
     set_false_path -setup -from [get_ports $scan_setup_free_inputs]
   }
 }
+
+# A port that meets logic directly gets a buffer next to it. The flow
+# buffers no ports itself, and repair buffers only the nets that need it, so
+# a few ports reach the routed design unbuffered (run r42: 17 outputs, the
+# scan outputs among them, which the partitions drive).
+proc buffer_ports {cell prefix} {
+  global block
+  set added 0
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [$block getBTerms] {
+    set direction [$port getIoType]
+    if {$direction ni {INPUT OUTPUT} || [$port getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    # Clock ports stay as they are: the tree begins there
+    if {[$port getName] in $clock_ports} {
+      continue
+    }
+    set bare 0
+    foreach term [$net getITerms] {
+      set master [[$term getInst] getMaster]
+      if {$direction eq "INPUT" && ![$master isBlock] && ![string match "BUF*" [$master getName]]} {
+        set bare 1
+      }
+      if {$direction eq "OUTPUT" && [$term isOutputSignal] && ![string match "BUF*" [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set box [$port getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
+        -buffer_name "${prefix}_port_[incr added]"
+      puts "$prefix: [string tolower $direction] port [$port getName] buffered"
+    }
+  }
+  return $added
+}
+
+# Mend the hold misses that repair leaves (RSZ-0064). Repair stops adding
+# buffers where one more would raise the driver's slew, so chains of small
+# buffers end short of the delay that a skewed capture clock asks for. Each
+# endpoint still under the margin gets one delay cell in front of its data
+# pin each round, the larger one where the miss is over 20 ps, as long as its
+# own setup slack keeps three times the miss. The level names the two cells
+# and the most rounds. Returns the cells added.
+proc mend_hold {stage parasitics} {
+  global hold_margin hold_mend_cells hold_mend_rounds
+  lassign $hold_mend_cells small_cell large_cell
+  set added 0
+  for {set round 1} {$round <= $hold_mend_rounds} {incr round} {
+    estimate_parasitics $parasitics
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                    -slack_max $hold_margin] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      lappend ends [get_full_name $pin] [get_property $path slack]
+    }
+    set inserted 0
+    set kept 0
+    foreach {name hold} $ends {
+      set pin [get_pins $name]
+      set miss [expr {$hold_margin - $hold}]
+      if {[get_property $pin slack_max] < 3 * $miss} {
+        incr kept
+        continue
+      }
+      set cell [expr {$miss > 20 ? $large_cell : $small_cell}]
+      set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst $inst_name]
+      }
+      set location [$inst getLocation]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name "mend_hold_$added" \
+        -net_name "mend_hold_net_$added" -location [list [ord::dbu_to_microns [lindex $location 0]] \
+        [ord::dbu_to_microns [lindex $location 1]]]
+      incr added
+      incr inserted
+    }
+    puts "$stage: hold mending round $round, [expr {[llength $ends] / 2}] endpoints under the margin, $inserted delay cells, $kept left for their setup slack"
+    if {$inserted == 0} {
+      break
+    }
+  }
+  return $added
+}

@@ -450,9 +450,16 @@ report_corner_slack "cts before repair"
 
 # Repair slew and capacitance of the new nets, then setup and hold. Hold keeps
 # a margin for flat timing, which reads hold inside a block a few ps worse.
+# A level that has no ECO repair buffers its bare ports here (flow/corners.tcl)
+if {[info exists cts_port_buffer] && $cts_port_buffer ne ""} {
+  puts "cts: [buffer_ports $cts_port_buffer cts] ports buffered"
+}
 repair_design
 repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin 10
 repair_hold_within_budget cts
+if {[info exists hold_mend_cells]} {
+  puts "cts: [mend_hold cts -placement] delay cells mend hold"
+}
 progress "repair"
 
 # Legalize

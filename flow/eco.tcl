@@ -130,54 +130,6 @@ proc repair_hold_with_delay_cells {} {
   }
 }
 
-# A port that meets logic directly gets a buffer next to it. The flow
-# buffers no ports itself, and repair buffers only the nets that need it, so
-# a few ports reach the routed design unbuffered (run r42: 17 outputs, the
-# scan outputs among them, which the partitions drive).
-proc buffer_ports {cell} {
-  global block
-  set added 0
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  foreach port [$block getBTerms] {
-    set direction [$port getIoType]
-    if {$direction ni {INPUT OUTPUT} || [$port getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set net [$port getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
-      continue
-    }
-    # Clock ports stay as they are: the tree begins there
-    if {[$port getName] in $clock_ports} {
-      continue
-    }
-    set bare 0
-    foreach term [$net getITerms] {
-      set master [[$term getInst] getMaster]
-      if {$direction eq "INPUT" && ![$master isBlock] && ![string match "BUF*" [$master getName]]} {
-        set bare 1
-      }
-      if {$direction eq "OUTPUT" && [$term isOutputSignal] && ![string match "BUF*" [$master getName]]} {
-        set bare 1
-      }
-    }
-    if {$bare} {
-      set box [$port getBBox]
-      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      insert_buffer -buffer_cell $cell -net [$net getName] -location [list $x $y] \
-        -buffer_name "eco_port_[incr added]"
-      puts "eco: [string tolower $direction] port [$port getName] buffered"
-    }
-  }
-  return $added
-}
-
 # Read a database with both corners and one mode's constraints. The func
 # mode leaves the scan enable free, as in the tree stage; a scan mode is
 # read as its SDC stands.
@@ -238,7 +190,7 @@ if {$phase eq "repair"} {
   remove_fillers
   global_route -start_incremental
   if {"ports" in $eco_repairs} {
-    puts "eco: [buffer_ports $eco_port_buffer] ports buffered"
+    puts "eco: [buffer_ports $eco_port_buffer eco] ports buffered"
   }
   if {"design" in $eco_repairs} {
     repair_design

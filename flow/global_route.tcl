@@ -49,7 +49,10 @@ puts "global_route: overflow $overflow"
 estimate_parasitics -global_routing
 report_corner_slack "global route before repair"
 if {"design" in $global_route_repairs} {
-  repair_design
+  # A level may ask for slew and capacitance margin here, for what the
+  # detailed routes add to the estimates
+  set margin [expr {[info exists global_route_slew_margin] ? $global_route_slew_margin : 0}]
+  repair_design -slew_margin $margin -cap_margin $margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt

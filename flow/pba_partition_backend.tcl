@@ -18,14 +18,29 @@ set clock_tree_options {-no_insertion_delay}
 # to a moved pin counts at the given delay for each micrometre. Before repair
 # this took the partition's hold misses from 8,493 endpoints and -172.3 ns to
 # 5,237 and -40.3 ns at SS (r14 trials).
+# Wider reach was tried (run r52): on r24's placement 120 um and 10 ps
+# clocked the registers within 97 ps at SS before repair against 148 ps, but
+# on the rebuilt placement the gates crowded one net (17 on one) and setup
+# after the tree fell to -196.3 ps, hold to -83.6 ps at FF; 80 um and 20 ps
+# gave -83.2 ps and -22.7 ps against -91.3 ps and -13.6 ps with the settings
+# below.
 set gate_move_threshold_ps 20
 set gate_reach_um 40
 set early_wire_ps_per_um 0.2
 set port_register_ports {}
-set port_clock_buffer BUFx8_ASAP7_75t_L
 set early_clock_pins {}
+# The partition has no ECO repair, so the tree stage buffers its ports that
+# meet logic directly (scan_enable and scan_in[0] were bare in run r27)
+set cts_port_buffer BUFx4_ASAP7_75t_L
 set hold_margin 15
 set hold_buffer_percent 20
+# Repair left hold at -30.3 ps at SS and -49.8 ps at FF after the tree (run
+# r24), ending its chains of small buffers short; a delay cell in front of
+# each endpoint still under the margin, for up to six rounds, took it to
+# +26.5 and +4.5 ps with 943 cells, setup at SS from -28.7 to -34.9 ps (run
+# r52 trial on r24's tree). The tree stage mends; global route does not.
+set hold_mend_cells {HB2xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_mend_rounds 6
 # Delay cells for hold repair, which the kit's dont-use list bars
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -45,6 +60,10 @@ set global_route_options {-critical_nets_percentage 10}
 # buffering mends. Hold rests on the repair after the tree, since hold repair
 # had not finished after 50 minutes on 156,000 cells (run r10).
 set global_route_repairs {design setup}
+# Slew and capacitance margin of that repair, in percent. Without it the
+# routed partition had 109 pins over the 0.32 ns slew limit at SS (worst
+# 0.571 ns, run r27).
+set global_route_slew_margin 20
 
 # Detailed routing passes, capped so that a first pass ends within the hour
 set detail_route_passes 20

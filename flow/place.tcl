@@ -50,9 +50,61 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 global_connect
 progress "taps"
 
+# Anchor the registers that the level ties to a port beside that port,
+# fixed while global placement runs, so that the logic between them and the
+# port is placed near it. The top's credit counter and grant registers
+# answer out_ready on the east edge, and a placement that put them 500 um
+# away lost 200 ps of setup there (run r49). They stand in a column along
+# the port's edge, one row each, and are legalized with the rest.
+set anchored {}
+if {[info exists anchored_cells]} {
+  set row [lindex [$block getRows] 0]
+  set row_height [[$row getSite] getHeight]
+  set site_width [[$row getSite] getWidth]
+  set row_y [lindex [$row getOrigin] 1]
+  set row_x [lindex [$row getOrigin] 0]
+  set core [$block getCoreArea]
+  foreach {pattern port_name} $anchored_cells {
+    set port [$block findBTerm $port_name]
+    if {$port eq "NULL"} {
+      error "place: no port $port_name to anchor $pattern"
+    }
+    set box [$port getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set insts {}
+    foreach inst [$block getInsts] {
+      foreach glob $pattern {
+        if {[string match $glob [$inst getName]]} {
+          lappend insts $inst
+          break
+        }
+      }
+    }
+    if {[llength $insts] == 0} {
+      error "place: no cell matches $pattern"
+    }
+    # A column inward of the port, centred on it, on the rows and sites
+    set x [expr {$port_x > ([$core xMin] + [$core xMax]) / 2 ? [$core xMax] - $anchor_offset : [$core xMin] + $anchor_offset}]
+    set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+    set y [expr {$port_y - [llength $insts] * $row_height / 2}]
+    set y [expr {$row_y + (($y - $row_y) / $row_height) * $row_height}]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+      incr y $row_height
+    }
+    puts "place: [llength $insts] cells of [join $pattern {, }] anchored beside port $port_name"
+  }
+}
+
 # Global placement
 global_placement -density $place_density {*}$place_options
 progress "global placement"
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # Move the cells that the level ties to a macro pin next to that pin, ahead
 # of repair and legalization. The clock muxes of the partitions go beside each

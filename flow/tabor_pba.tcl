@@ -114,6 +114,13 @@ foreach partition {0 1 2 3} {
   lappend held_cells "g_partition_clock\\\[$partition\\\].u_partition_clock_mux." [list u_partition$partition clk]
 }
 set held_cell_offset 2000
+# The credit counter of the egress answers out_ready: anchored beside it
+# during global placement (flow/place.tcl), this far inside the core's east
+# edge in dbu. The grant registers stay free, since they also drive the
+# grant return stages in the west (anchored with the counter, they put
+# -86.5 ps on that path after the tree, run r53).
+set anchored_cells {u_egress.credits* out_ready}
+set anchor_offset 8000
 set tap_distance 25
 set place_density 0.62
 # Routability-driven placement doubles the run time, and global routing
