@@ -126,7 +126,7 @@ $(eval $(call stage,tabor_pba,place,flow/place.tcl flow/scan_swap.tcl flow/tabor
   $(TOP_FUNC_SDC) $(TOP)/power_grid.stamp,$(TOP)/place.odb,$(call openroad_run,tabor_pba,place)))
 $(eval $(call stage,tabor_pba,image,flow/image.py $(TOP)/place.stamp,$(TOP)/place.png,\
   $(call image_run,tabor_pba,$(PARTITION_LEF))))
-$(eval $(call stage,tabor_pba,cts,flow/cts.tcl flow/corners.tcl flow/scan_stitch.tcl flow/tabor_pba_backend.tcl \
+$(eval $(call stage,tabor_pba,cts,flow/cts.tcl flow/cts_ports.tcl flow/corners.tcl flow/scan_stitch.tcl flow/tabor_pba_backend.tcl \
   flow/tabor_pba.tcl $(PLATFORM_INPUTS) $(TOP_FUNC_SDC) $(TOP)/place.stamp,$(TOP)/cts.odb,\
   $(call openroad_run,tabor_pba,cts)))
 $(eval $(call stage,tabor_pba,global_route,flow/global_route.tcl flow/corners.tcl flow/tabor_pba_backend.tcl \

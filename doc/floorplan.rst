@@ -79,7 +79,7 @@ the east strip.
 Clock trees
 -----------
 
-Both levels build their trees with the same stage (flow/cts.tcl), in five
+Both levels build their trees with the same stage (flow/cts.tcl), in these
 steps, each from a run:
 
 * The tree is built without insertion-delay balancing. With it, the tree
@@ -90,7 +90,7 @@ steps, each from a run:
 * The SRAMs' clock pins are off the clock net while the tree is built, and
   then go onto the nearest leaf net of the ungated register tree (r14).
 * Each clock gate is moved up the tree by its own subtree's latency, to the
-  ungated net within reach (40 um in the partition, 120 um at the top)
+  ungated net within reach (40 um in the partition, 400 um at the top)
   whose arrival is nearest the free registers' mean arrival less that
   latency. Before repair this took the partition's hold misses from 8,493
   endpoints and -172.3 ns to 5,237 and -40.3 ns at SS (r14 trials). At the
@@ -110,7 +110,24 @@ steps, each from a run:
   their own, hung like a clock gate on the net whose arrival suits the
   free registers' mean. On the r35 placement this took the port
   registers' spread at global route from 196 ps to 98 ps, none of them
-  more than 62.5 ps from their mean (r46). It has not yet been routed.
+  more than 62.5 ps from their mean (r46). It has not yet been routed. On
+  r53's placement the buffers landed up to 210 ps late once their wires
+  were repaired, so the stage measures each group again on the repaired
+  tree and hangs its buffer again by the miss, six passes in all (r55:
+  port registers from 791.9 to 953.0 ps became 766.9 to 872.9 ps). The
+  procedures are in flow/cts_ports.tcl, which only the top reads.
+* After repair, the hold misses that repair leaves get a delay cell in
+  front of each endpoint's data pin, one a round, while the endpoint's own
+  setup slack allows (flow/corners.tcl). Repair undoes a buffer that
+  raises its driver's slew, so its chains end short where the capture
+  clock is late. At the partition this took r24's tree from -30.3 ps (SS)
+  and -49.8 ps (FF) to +26.5 and +4.5 ps with 943 cells (r52). The
+  partition, which has no ECO repair, also buffers its bare ports here.
+
+The top's placement anchors the egress credit counter beside out_ready
+while global placement runs (flow/place.tcl): without it the placer put
+the counter 500 um from the port (r49), with it the counter stays there
+and the out_ready paths reach the output FIFO instead (r53).
 
 Power grid
 ----------

@@ -249,18 +249,23 @@ puts [format "cts: free registers' mean arrival %.1f ps" $register_arrival]
 # the subtree below their net (twelve clock gates on one net made it 50 ps
 # slower in the r14 trials), but capping them at two or four a net left twice
 # the hold misses, so there is no cap.
-set candidates {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]] || ![ungated_leaf $inst]} {
-    continue
+proc tree_candidates {} {
+  global block
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || ![ungated_leaf $inst]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match clknet* [[$output getNet] getName]]} {
+      continue
+    }
+    set net [$output getNet]
+    lappend candidates [$inst getLocation] $net [clock_arrival [$inst getName]/[[$output getMTerm] getName]]
   }
-  set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || ![string match clknet* [[$output getNet] getName]]} {
-    continue
-  }
-  set net [$output getNet]
-  lappend candidates [$inst getLocation] $net [clock_arrival [$inst getName]/[[$output getMTerm] getName]]
+  return $candidates
 }
+set candidates [tree_candidates]
 
 # The tree builder hangs each clock gate at the leaves, and its own subtree
 # then clocks the gated registers about 200 ps after the free ones (run r14).
@@ -306,109 +311,12 @@ if {[llength $early_pins] > 0} {
   }
 }
 
-# Registers that meet a port through logic alone, found by walking the
-# netlist from each named port to the first registers' data pins
-proc port_registers {patterns} {
-  global block flop_pattern
-  set registers [dict create]
-  foreach port [$block getBTerms] {
-    set matched 0
-    foreach pattern $patterns {
-      if {[string match $pattern [$port getName]]} {
-        set matched 1
-      }
-    }
-    if {!$matched || [$port getNet] eq "NULL"} {
-      continue
-    }
-    set input [expr {[$port getIoType] eq "INPUT"}]
-    set seen [dict create]
-    set nets [list [$port getNet]]
-    while {[llength $nets] > 0} {
-      set nets [lassign $nets net]
-      if {[dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      if {$input} {
-        set terms {}
-        foreach term [$net getITerms] {
-          if {[$term isInputSignal]} {
-            lappend terms $term
-          }
-        }
-      } else {
-        set terms [expr {[$net getFirstOutput] eq "NULL" ? {} : [list [$net getFirstOutput]]}]
-      }
-      foreach term $terms {
-        set inst [$term getInst]
-        set master [$inst getMaster]
-        if {[string match $flop_pattern [$master getName]]} {
-          if {!$input || [[$term getMTerm] getName] eq "D"} {
-            dict set registers [$inst getName] $inst
-          }
-          continue
-        }
-        if {[$master isBlock] || [string match ICG* [$master getName]]} {
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {[$other getNet] ne "NULL" && (($input && [$other isOutputSignal]) || (!$input && [$other isInputSignal]))} {
-            lappend nets [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return [dict values $registers]
-}
-
-# Give the port registers of each leaf net a clock buffer of their own, hung
-# on the tree where the registers' mean arrival less the buffer's subtree
-# falls. Sign-off holds every port register within 62.5 ps of their mean,
-# and the tree clocked the egress registers up to 180 ps after the ingress
-# ones (run r42).
-set port_groups [dict create]
-foreach inst [port_registers $port_register_ports] {
-  set pin [$inst findITerm CLK]
-  set driver [[$pin getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] &&
-      [ungated_leaf [$driver getInst]]} {
-    dict lappend port_groups [[$pin getNet] getName] $pin
-  }
-}
+# A level that names port register ports gives their registers clock
+# buffers of their own (flow/cts_ports.tcl, which the partition never reads)
 set port_buffers {}
-dict for {net_name pins} $port_groups {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [[$pin getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set index [llength $port_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_clock_buffer] port_clkbuf_$index]
-  set net [odb::dbNet_create $block port_clknet_$index]
-  $net setSigType CLOCK
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $net
-  }
-  [$buffer findITerm Y] connect $net
-  [$buffer findITerm A] connect [$block findNet $net_name]
-  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-  $buffer setPlacementStatus PLACED
-  lappend port_buffers $buffer
-}
-puts "cts: [dict size $port_groups] port register groups, [llength [join [dict values $port_groups]]] registers"
-if {[llength $port_buffers] > 0} {
-  estimate_parasitics -placement
-  foreach buffer $port_buffers {
-    lassign [mean_register_arrival [[$buffer findITerm Y] getNet]] group_sum group_count
-    set buffer_arrival [clock_arrival [$buffer getName]/A]
-    set subtree [expr {$group_sum / $group_count - $buffer_arrival}]
-    hang_by_arrival [$buffer findITerm A] [expr {$register_arrival - $subtree}] $gate_reach_um
-  }
+if {[llength $port_register_ports] > 0} {
+  source flow/cts_ports.tcl
+  set port_buffers [hang_port_buffers]
 }
 
 # Buffer the long wires to the moved and hung pins, which ran up to 410 um
@@ -418,6 +326,9 @@ if {$gates_moved > 0 || [llength $early_pins] > 0 || [llength $port_buffers] > 0
   estimate_parasitics -placement
   repair_clock_nets
 }
+if {[llength $port_buffers] > 0} {
+  hang_port_buffers_again $port_buffers
+}
 
 # Legalize the tree's buffers
 detailed_placement
@@ -425,18 +336,7 @@ progress "clock tree legalization"
 
 # Report the port registers' spread of arrivals
 if {[llength $port_buffers] > 0} {
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach buffer $port_buffers {
-    foreach term [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[$term isInputSignal]} {
-        lappend arrivals [clock_arrival [[$term getInst] getName]/CLK]
-      }
-    }
-  }
-  set arrivals [lsort -real $arrivals]
-  puts [format "cts: %d port registers clocked from %.1f to %.1f ps" [llength $arrivals] \
-    [lindex $arrivals 0] [lindex $arrivals end]]
+  report_port_spread $port_buffers
 }
 
 # Take the port budgets from the built tree's mean arrival

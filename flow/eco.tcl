@@ -166,11 +166,15 @@ proc run_phase {phase {mode ""}} {
 if {$phase eq "driver"} {
   run_phase repair
   if {[llength $eco_hold_modes] > 0} {
-    for {set round 1} {$round <= $eco_scan_rounds} {incr round} {
+    # Without a setup phase between them, a second round of hold repair
+    # would find nothing new
+    set rounds [expr {"setup" in $eco_repairs ? $eco_scan_rounds : min(1, $eco_scan_rounds)}]
+    for {set round 1} {$round <= $rounds} {incr round} {
       foreach mode $eco_hold_modes {
         run_phase hold $mode
       }
       if {"setup" in $eco_repairs} {
+        set ::env(ECO_ROUND) $round
         run_phase setup
       }
     }
@@ -229,16 +233,17 @@ if {$phase eq "setup"} {
   # Repair func setup again after the scan modes' hold repairs, which also
   # put buffers on func paths (run r41: setup -99.8 ps became -148.6 ps on
   # global routes). No buffer is removed, so the hold buffers stay.
+  set round $::env(ECO_ROUND)
   read_design $out/eco_repair.odb func
   estimate_parasitics -global_routing
-  report_corner_slack "eco before the second setup repair"
+  report_corner_slack "eco before setup repair after scan hold round $round"
   take_snapshot
   global_route -start_incremental
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -max_passes 5 -setup_margin $eco_setup_margin
   estimate_parasitics -global_routing
-  report_corner_slack "eco after the second setup repair"
+  report_corner_slack "eco after setup repair after scan hold round $round"
   save_repair
-  progress "second setup repair"
+  progress "setup repair after scan hold round $round"
   exit
 }
 

@@ -54,6 +54,12 @@ set early_wire_ps_per_um 0.2
 # from their mean, and after it from 783.9 to 881.6 ps (run r46).
 set port_register_ports {pair_* token_* out_*}
 set port_clock_buffer BUFx8_ASAP7_75t_L
+# Passes of the port buffers' hang in all, and the miss from the free
+# registers' mean that a pass leaves. On r53's placement six passes took the
+# port registers from 791.9 to 953.0 ps to 766.9 to 872.9 ps, the free
+# registers' mean ending at 763.7 ps (run r55).
+set port_buffer_passes 6
+set port_buffer_tolerance_ps 10
 set hold_margin 15
 set hold_buffer_percent 20
 # Delay cells for hold repair, which the kit's dont-use list bars
