@@ -235,14 +235,18 @@ proc hang_by_arrival {pin target reach} {
 # Arrivals on the built tree, and the free registers' mean arrival
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set sum 0.0
-set count 0
-foreach {location net} $leaves {
-  lassign [mean_register_arrival $net] leaf_sum leaf_count
-  set sum [expr {$sum + $leaf_sum}]
-  incr count $leaf_count
+proc free_register_arrival {} {
+  global leaves
+  set sum 0.0
+  set count 0
+  foreach {location net} $leaves {
+    lassign [mean_register_arrival $net] leaf_sum leaf_count
+    set sum [expr {$sum + $leaf_sum}]
+    incr count $leaf_count
+  }
+  return [expr {$sum / $count}]
 }
-set register_arrival [expr {$sum / $count}]
+set register_arrival [free_register_arrival]
 puts [format "cts: free registers' mean arrival %.1f ps" $register_arrival]
 
 # Candidate nets: the outputs of the ungated tree's buffers. Moved pins slow

@@ -149,18 +149,11 @@ proc remove_unloaded_buffers {} {
 }
 
 proc hang_port_buffers_again {port_buffers} {
-  global candidates register_arrival leaves gate_reach_um port_buffer_passes port_buffer_tolerance_ps
+  global candidates register_arrival gate_reach_um port_buffer_passes port_buffer_tolerance_ps
   for {set pass 2} {$pass <= $port_buffer_passes} {incr pass} {
     estimate_parasitics -placement
     set candidates [tree_candidates]
-    set sum 0.0
-    set count 0
-    foreach {location net} $leaves {
-      lassign [mean_register_arrival $net] leaf_sum leaf_count
-      set sum [expr {$sum + $leaf_sum}]
-      incr count $leaf_count
-    }
-    set register_arrival [expr {$sum / $count}]
+    set register_arrival [free_register_arrival]
     set misses {}
     set rehung 0
     foreach buffer $port_buffers {
