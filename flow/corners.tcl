@@ -75,8 +75,9 @@ proc free_scan_ports {} {
 # A port that meets logic directly gets a buffer next to it. The flow
 # buffers no ports itself, and repair buffers only the nets that need it, so
 # a few ports reach the routed design unbuffered (run r42: 17 outputs, the
-# scan outputs among them, which the partitions drive).
-proc buffer_ports {cell prefix} {
+# scan outputs among them, which the partitions drive). The ports can be
+# limited to those that match the patterns.
+proc buffer_ports {cell prefix {patterns *}} {
   global block
   set added 0
   set clock_ports {}
@@ -96,6 +97,15 @@ proc buffer_ports {cell prefix} {
     }
     # Clock ports stay as they are: the tree begins there
     if {[$port getName] in $clock_ports} {
+      continue
+    }
+    set named 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$port getName]]} {
+        set named 1
+      }
+    }
+    if {!$named} {
       continue
     }
     set bare 0

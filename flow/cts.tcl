@@ -356,7 +356,7 @@ report_corner_slack "cts before repair"
 # a margin for flat timing, which reads hold inside a block a few ps worse.
 # A level that has no ECO repair buffers its bare ports here (flow/corners.tcl)
 if {[info exists cts_port_buffer] && $cts_port_buffer ne ""} {
-  puts "cts: [buffer_ports $cts_port_buffer cts] ports buffered"
+  puts "cts: [buffer_ports $cts_port_buffer cts $cts_buffered_ports] ports buffered"
 }
 repair_design
 repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin 10

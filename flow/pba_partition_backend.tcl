@@ -29,9 +29,13 @@ set gate_reach_um 40
 set early_wire_ps_per_um 0.2
 set port_register_ports {}
 set early_clock_pins {}
-# The partition has no ECO repair, so the tree stage buffers its ports that
-# meet logic directly (scan_enable and scan_in[0] were bare in run r27)
+# The partition has no ECO repair, so the tree stage buffers the ports that
+# sign-off found meeting logic directly (scan_enable and scan_in[0], run
+# r27). Buffering all 356 bare ports stacked their buffers along the west
+# edge, and global route kept 137 overflows there after 30 iterations
+# (run r54's first attempt).
 set cts_port_buffer BUFx4_ASAP7_75t_L
+set cts_buffered_ports {scan_enable scan_in*}
 set hold_margin 15
 set hold_buffer_percent 20
 # Repair left hold at -30.3 ps at SS and -49.8 ps at FF after the tree (run
