@@ -66,8 +66,11 @@ set global_route_options {-critical_nets_percentage 10}
 set global_route_repairs {design setup}
 # Slew and capacitance margin of that repair, in percent. Without it the
 # routed partition had 109 pins over the 0.32 ns slew limit at SS (worst
-# 0.571 ns, run r27).
-set global_route_slew_margin 20
+# 0.571 ns, run r27), but with 20% the repair, which routes each new
+# buffer's nets at once, had not printed its first progress line after
+# 55 minutes (run r54), so the margin stays at zero and the slew misses
+# are left to the ECO.
+set global_route_slew_margin 0
 
 # Detailed routing passes, capped so that a first pass ends within the hour
 set detail_route_passes 20
