@@ -494,3 +494,43 @@ the top).
      - n/a
      - n/a
      - 18 of 18 items pass
+   * - r52
+     - a70b679 (trials beside the rebuild)
+     - pba_partition
+     - tree stage: gate reach on r24's placement, then three settings on the rebuilt placement; hold mending on r24's tree
+     - -83.2 to -196.3 (after the tree, rebuilt placement)
+     - -1.35 to -2.44
+     - +26.5 (SS), +4.5 (FF) on r24's tree mended; -13.6 to -83.6 (FF) unmended
+     - n/a
+     - n/a
+     - 401 to 16,151 hold buffers; 943 delay cells mended r24's tree
+   * - r53
+     - a70b679 (trials), on the r26 partition views
+     - tabor_pba
+     - placement and tree stage (scratch folders)
+     - -79.0 to -86.5 (after the tree)
+     - -1.33 to -1.83
+     - -147.1 (SS), -132.9 (FF) with the counter alone anchored
+     - n/a
+     - n/a
+     - credit counter stays beside out_ready
+   * - r54
+     - 1e36bd3 and 18c82e6, RTL of ed0b898
+     - pba_partition, rebuilt
+     - synthesis to global route (routing running when recorded)
+     - -27.0 (after the tree); -299.8 (global route before repair)
+     - -1.79; -63.31
+     - +30.3 (SS), +1.3 (FF) after the tree; -5.4 (FF) at global route before repair
+     - 0
+     - n/a
+     - 134,310 cells placed, 53%; 742 delay cells mend hold
+   * - r55
+     - 3884eef (trials), on the r26 partition views
+     - tabor_pba
+     - tree stage (scratch folders)
+     - -101.8 (after the tree)
+     - -0.62
+     - -88.0 (SS), -100.3 (FF)
+     - n/a
+     - n/a
+     - port registers 766.9 to 872.9 ps after six passes

@@ -10,20 +10,22 @@ accumulate in FP32, and bias and output are BF16. The block is a top level
 (0.63 V, 100 C).
 
 The design is **not signed off**. The RTL, testbench and both levels are
-at full size. The partition routes in detail with no errors and has its
-GDS and per-corner views (r26), with setup 80.9 ps short at SS and hold
-not met; its full sign-off run (r27) fails on size, slack, electrical and
-clocks. The top is routed on the r26 partition views (r35) and has been
-through the phased timing ECO, which repairs func timing and the scan
-modes' hold and then routes the whole design again from its guides (r44).
-Its full sign-off run on that layout (r48) passes routing, drc and lvs,
-and leaves slack (setup -95.6 ps on out_ready, hold -11.2 ps at FF),
-clocks, electrical, ir and levels open; the top's gate-level simulation
-passes once the partition's assertions wait for the reset (r51). The flow
-now has a denser grid, port-register clock buffers and a func setup phase
-in the ECO (8df4070), tried in r45 to r47 but not yet in a routed layout:
-the top rebuilt with them got a worse placement (r49), and the partition
-is to be rebuilt first. The open items are listed below.
+at full size. The partition is being rebuilt from synthesis for the RTL
+of ed0b898 (r54). Its tree stage now buffers the scan ports and gives the
+hold misses that repair leaves a delay cell each, which met hold after the
+tree at SS and FF in the flow's timing (+30.3 and +1.3 ps, r54 against
+r24's -30.3 and -49.8 ps), with setup at -27.0 ps; its routing had not
+finished when this was written. The last routed partition is r26, whose
+full sign-off run (r27) fails on size, slack, electrical and clocks. The
+top is routed on the r26 partition views (r35) and has been through the
+phased timing ECO (r44); its full sign-off run on that layout (r48) passes
+routing, drc and lvs, and leaves slack (setup -95.6 ps on out_ready, hold
+-11.2 ps at FF), clocks, electrical, ir and levels open. The top's flow
+now has a denser grid (r45), an anchor that keeps the egress credit
+counter beside out_ready during placement (r53), and port-register clock
+buffers hung again on the repaired tree (r55); tried on the r26 views, its
+tree stage still misses setup by 101.8 ps and hold by about 90 ps, so it
+has not been routed with them. The open items are listed below.
 
 ![Routed top level after the ECO](runs/images/r44_tabor_pba_final.png)
 
@@ -70,6 +72,10 @@ the commit it was built from.
 | Partition sign-off | SIGNOFF PASS | full run, SIGNOFF FAIL: gatesim, clocks (one port register 0.7 ps over) and the stale lvs row fail; mutants, size, slack and electrical open; 20 checks pass, among them routing, drc, lvs items, ir, equiv, rtl and crossings (not signed off) | r27 on r26, 9265793 |
 | Partition gate-level simulation | every bench run from random starts | 18 of 18 items pass on the r20 synthesized and r26 final netlists, once the top's assertions wait for the reset | r36 (signoff --only gatesim), RTL of 15615d7 |
 | Partition ECO | setup and hold met after routing | repair took setup from -80.9 to -25.5 ps at SS and met hold in the flow's timing with 2,861 buffers; the incremental global route had not ended after 2 h 10 min and was stopped, so the partition stays at r26 (not met) | r29 on r26, 58d1c11 |
+| Partition after the tree, rebuilt | met at SS and FF | setup -27.0 ps at SS (TNS -1.79 ns); hold +30.3 ps at SS and +1.3 ps at FF in the flow's timing, with 15,467 hold buffers and 742 delay cells that mend what repair left (r24: -28.7, -30.3 and -49.8 ps) (setup not met) | r54, 1e36bd3 |
+| Partition global route, rebuilt | no overflow, timing nearly met | no overflow after 11 extra iterations; setup -299.8 ps at SS before repair, hold +20.1 ps at SS and -5.4 ps at FF; that run's repair with a 20% slew margin was stopped, and the repair without it had not finished when this was written | r54, 1e36bd3 |
+| Top placement, credit counter anchored | setup no worse than -62 ps at placement, met after the tree | the counter stays beside out_ready; setup -6.0 ps after placement and -79.0 ps after the tree (u_egress.clear into the grant return stage), out_ready into the output FIFO's gates -64.9 ps; r49 without the anchor: -145.1 ps on out_ready (trial, not routed) | r53 on r26 views, a70b679 |
+| Top port registers after the tree, hung again | 62.5 ps from the mean | six passes: 766.9 to 872.9 ps against a free-register mean of 763.7 ps (one pass: 791.9 to 953.0 ps); setup -101.8 ps, hold -88.0 ps at SS and -100.3 ps at FF after the tree (trial, not routed; not met) | r55 on r26 views, 3884eef |
 | Top after its tree | met at SS and FF | setup -0.7 ps at SS, hold -58.0 ps at SS and -72.0 ps at FF with 138 hold buffers, on the r26 views; the output FIFO's gated registers are clocked about 180 ps after the free ones (not met) | r31 (r35 repeats it), 58d1c11 |
 | Top after global route, routed partition's views | no overflow, timing nearly met | no overflow; setup +5.4 ps at SS; hold -38.8 ps at SS, -81.9 ps at FF | r35 on r26 views, 58d1c11 |
 | Top detailed route | no violations | no router violations after 7 passes, 401,633 vias, 1 h 41 min of routing, 15.1 GB | r35 on r26 views, 58d1c11 |
@@ -115,16 +121,16 @@ when the hash of their inputs changes.
 
 ## Open items
 
-- The top's placement moved with the grid of 8df4070 (r49): with only the
-  M8 and M9 straps changed, global placement put the output credit counter
-  and its grant logic in the channel between partitions 0 and 1, 500 um
-  from out_ready, and setup after the tree fell to -204.5 ps on that path
-  (-104.4 to -177.7 ps with port clock buffers). Moving the six credit
-  registers beside the port after placement, or fencing the egress into
-  the east strip (repair could then not buffer its nets), made it worse.
-  The placement needs a constraint that keeps the egress beside its ports
-  before the top is built again; every stage before placement that changes
-  perturbs it. The committed flow has not been run past the tree stage.
+- The top's placement moved with the grid of 8df4070 (r49) and put the
+  output credit counter 500 um from out_ready. The placement now anchors
+  the counter beside the port while global placement runs (r53), and the
+  tree stage hangs the port-register clock buffers again on the repaired
+  tree (r55). On the r26 views the tree stage then still misses setup by
+  101.8 ps (``u_egress.clear`` into the grant return stage 2) and hold by 88.0 ps at SS and 100.3 ps at FF (inside the top and
+  on the stream input ports); two or three port groups stay about 100 ps
+  late. The top's tree stage does not yet mend hold with delay cells as
+  the partition's does. The committed flow has not been run past the tree
+  stage at the top.
 - The top (r44, r48): setup -95.6 ps in func at SS, from out_ready into
   the out_data registers through hold buffers, since the out_data
   registers are clocked up to 117 ps from the registers' mean (port skew
@@ -134,21 +140,27 @@ when the hash of their inputs changes.
   setup phase (r47) that address these are committed but not yet in a
   routed layout. Static IR drop at the partitions is 2.99% against 1.8%
   on r44's grid; the grid of 8df4070 read 1.40% on r40's layout (r45).
-- Partition timing after routing: setup -80.9 ps at SS with 5.2 ns of
-  negative slack, hold -32.8 ps at SS and -51.8 ps at FF, 109 slew pins
-  (r26, r27). One port register is 0.7 ps over the port-skew bar. The
-  partition's detailed routing needs 45.6 GB of the machine's 47, so
-  nothing runs beside it.
-- The partition modules' assertions now wait until the reset has acted,
-  as the top's do, and the top's gate-level simulation then passes 18 of
-  18 items on r44's netlists with the partition as its RTL (r51). The
-  partition's synthesis differs from r26's netlist after that change (in
-  ABC's mapping, not in its registers), so the partition is to be rebuilt
-  from synthesis, and the top after it.
+- The partition is being rebuilt (r54) for the RTL of ed0b898, whose
+  synthesis differs from r26's netlist in ABC's mapping. Its tree stage
+  met hold in the flow's timing with setup at -27.0 ps; global route and
+  detailed routing were still running when this was written, so its
+  routed timing, views and sign-off are open, and the top is to be built
+  on its views after that. The last routed partition (r26, r27) had setup
+  -80.9 ps at SS with 5.2 ns of negative slack, hold -32.8 ps at SS and
+  -51.8 ps at FF, and 109 slew pins; the global-route slew repair with a
+  margin for them ran too long (r54), so the slew misses are left to a
+  partition ECO, which has not run at this level. The partition's
+  detailed routing needs 45.6 GB of the machine's 47, so nothing runs
+  beside it.
 - The shift stagger fails: at SS each partition clocks its registers over
   268 ps, and the gaps between domains are 836.6 to 983.5 ps against 1 ns
-  (r50). The partition's tree has to clock its registers within a
-  narrower window, which means a partition rebuild.
+  (r50). Much of the shortfall is the top's: each later partition's
+  registers are clocked 58 to 146 ps earlier after their domain's edge
+  than the one before (earliest arrivals 751.1, 605.5, 547.2 and 455.4 ps
+  at SS, r50). Wider clock-gate reach in the partition narrowed its window on
+  r24's placement (148 to 97 ps before repair) but not on the rebuilt one,
+  where the gates crowded a few nets (r52), so the rebuild keeps the old
+  reach.
 - Flat timing fails (r50 on r44): setup -81.8 ps and hold -32.8 ps at SS
   and -51.8 ps at FF in every mode, the worst hold equal to the
   partition's own (r27); the top's scan-mode hold misses of r43 (-242.9 ps
@@ -162,11 +174,14 @@ when the hash of their inputs changes.
 - Partition mutants are at 25 of 30. The survivors are argued in
   signoff/pending; the tool's proofs did not finish on them.
 - The even-key context's first-tile and last-tile registers in
-  `softmax_update` never reach an output (found by two mutants). They stay
-  in the netlist as two flops; they are to be removed at the next partition
-  RTL change, which reruns every partition stage.
+  `softmax_update` never reach an output (found by two mutants, one of
+  which survives). They stay in the RTL and the netlist as two flops:
+  they cost two flops, and removing them would also remove a surviving
+  mutant's target, which the project does not do to pass mutants.
 - In the scan modes the stream port gates follow the core reset synchronizer,
   so the stream ports follow `rst_n` three edges late there (doc/interface.rst,
   Resets). Not tested.
-- RTL is not frozen: two dead registers in `softmax_update` are to go
-  before the partition is rebuilt.
+- RTL is not frozen: the partition fails the locked cell ceiling
+  (123,000 cells by sign-off's count against 78,000, r27), its mutants are
+  one short, and the rebuilt partition's routing and sign-off, which may
+  call for changes, have not run.
