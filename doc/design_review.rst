@@ -107,10 +107,13 @@ added cases S1 to S4. Each row gives the failing case, its severity, the fix
      - serious
      - Port edges 1.25 ns apart, and a script that fails when neighbouring
        domains' register arrivals are less than 1 ns apart.
-     - ``checks/stagger.py`` in ``make signoff``. On the partition's
-       clock-tree netlist it fails: one partition's own register and SRAM
-       clock arrivals spread about 490 ps at SS, more than the 250 ps that
-       1.25 ns steps leave for a 1 ns gap (README, open items).
+     - ``checks/stagger.py`` in ``make signoff``. On the routed r44 top
+       with four r26 partitions it fails (r50): the gaps at SS are 836.6
+       to 983.5 ps, each partition's registers spread over 268 ps with the
+       derates, and each later partition is clocked 58 to 146 ps earlier
+       after its domain's edge than the one before. Trials of a wider
+       clock-gate reach in the partition did not narrow its window on the
+       rebuilt placement (r52). Open (README, open items).
    * - S1
      - After an abort or a core reset, leftover pair beats (beat 5 of an
        element held by the upstream) are taken as the next job's beats 0 to
