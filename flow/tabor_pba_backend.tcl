@@ -62,6 +62,12 @@ set port_buffer_passes 6
 set port_buffer_tolerance_ps 10
 set hold_margin 15
 set hold_buffer_percent 20
+# Delay cells mend what hold repair leaves (flow/corners.tcl). On r55's
+# tree on the r26 views they took hold from -88.0 ps at SS and -100.3 ps at
+# FF to +23.0 and +13.8 ps with 4,319 cells in six rounds, setup unchanged,
+# in the flow's timing before legalization (run r55); not yet routed.
+set hold_mend_cells {HB2xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_mend_rounds 6
 # Delay cells for hold repair, which the kit's dont-use list bars
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

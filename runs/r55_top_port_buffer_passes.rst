@@ -56,3 +56,21 @@ worst hold path is now inside the top (``queries_arrived`` into
 the top's tree is still worse than r35's (-58.0, -72.0 ps); the top's tree
 stage does not mend hold with delay cells (the partition's does, r54). The
 top was not built further in this pass.
+
+A further trial read that stage's database and mended hold with delay
+cells as the partition's tree stage does (flow/corners.tcl, six rounds,
+placement estimates, no legalization):
+
+    before: corner ss setup WNS -101.8 ps, TNS -317.4 ps, hold WNS -88.0 ps
+    before: corner ff setup WNS 164.5 ps, TNS 0.0 ps, hold WNS -100.3 ps
+    trial: hold mending round 1, 3818 endpoints under the margin, 3818 delay cells, 0 left for their setup slack
+    mend: 4319 cells in 39 s
+    after: corner ss setup WNS -101.8 ps, TNS -317.4 ps, hold WNS 23.0 ps
+    after: corner ff setup WNS 164.5 ps, TNS 0.0 ps, hold WNS 13.8 ps
+
+The top's settings now mend hold in the tree stage too (4,319 cells is
+about 14% of the top's cells; their placement and routing are untried).
+The TNS reads -317.4 ps here against the stage's -620.7 ps because the
+trial timed the stage's database without its in-session state; the worst
+slack is the same.
+
