@@ -70,7 +70,7 @@ placement estimates, no legalization):
 
 The top's settings now mend hold in the tree stage too (4,319 cells is
 about 14% of the top's cells; their placement and routing are untried).
-The TNS reads -317.4 ps here against the stage's -620.7 ps because the
-trial timed the stage's database without its in-session state; the worst
-slack is the same.
+The trial read a TNS of -317.4 ps where the stage had printed -620.7 ps
+for the same database, with the same worst slack; the cause was not looked
+at.
 
