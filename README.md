@@ -76,6 +76,7 @@ the commit it was built from.
 | Partition global route, rebuilt | no overflow, timing nearly met | no overflow after 11 extra iterations; setup -299.8 ps at SS before repair, hold +20.1 ps at SS and -5.4 ps at FF; that run's repair with a 20% slew margin was stopped, and the repair without it had not finished when this was written | r54, 1e36bd3 |
 | Top placement, credit counter anchored | setup no worse than -62 ps at placement, met after the tree | the counter stays beside out_ready; setup -6.0 ps after placement and -79.0 ps after the tree (u_egress.clear into the grant return stage), out_ready into the output FIFO's gates -64.9 ps; r49 without the anchor: -145.1 ps on out_ready (trial, not routed) | r53 on r26 views, a70b679 |
 | Top port registers after the tree, hung again | 62.5 ps from the mean | six passes: 766.9 to 872.9 ps against a free-register mean of 763.7 ps (one pass: 791.9 to 953.0 ps); setup -101.8 ps, hold -88.0 ps at SS and -100.3 ps at FF after the tree (trial, not routed; not met) | r55 on r26 views, 3884eef |
+| Top hold after the tree, mended | met at SS and FF | delay cells on r55's tree: hold from -88.0 ps at SS and -100.3 ps at FF to +23.0 and +13.8 ps with 4,319 cells, setup unchanged at -101.8 ps, in the flow's timing before legalization (trial, not routed) | r55 on r26 views, eee65ad |
 | Top after its tree | met at SS and FF | setup -0.7 ps at SS, hold -58.0 ps at SS and -72.0 ps at FF with 138 hold buffers, on the r26 views; the output FIFO's gated registers are clocked about 180 ps after the free ones (not met) | r31 (r35 repeats it), 58d1c11 |
 | Top after global route, routed partition's views | no overflow, timing nearly met | no overflow; setup +5.4 ps at SS; hold -38.8 ps at SS, -81.9 ps at FF | r35 on r26 views, 58d1c11 |
 | Top detailed route | no violations | no router violations after 7 passes, 401,633 vias, 1 h 41 min of routing, 15.1 GB | r35 on r26 views, 58d1c11 |
@@ -128,9 +129,10 @@ when the hash of their inputs changes.
   tree (r55). On the r26 views the tree stage then still misses setup by
   101.8 ps (``u_egress.clear`` into the grant return stage 2) and hold by 88.0 ps at SS and 100.3 ps at FF (inside the top and
   on the stream input ports); two or three port groups stay about 100 ps
-  late. The top's tree stage does not yet mend hold with delay cells as
-  the partition's does. The committed flow has not been run past the tree
-  stage at the top.
+  late. Mending with delay cells took that tree's hold to +23.0 and
+  +13.8 ps with 4,319 cells (r55 trial), and the top's tree stage now
+  mends. The committed flow has not been run past the tree stage at the
+  top.
 - The top (r44, r48): setup -95.6 ps in func at SS, from out_ready into
   the out_data registers through hold buffers, since the out_data
   registers are clocked up to 117 ps from the registers' mean (port skew
