@@ -71,9 +71,24 @@ routing adds; r27 had 109 slew misses) had not printed its first progress
 line after 55 minutes: each buffer it adds has its nets routed at once
 (a debugger's stack showed ``RepairDesign::makeRepeater`` under
 ``GlobalRouter::updateDirtyRoutes`` in the maze router). It was stopped,
-and the margin set back to zero (18c82e6). That change touched the
+and the margin set back to zero (18c82e6). Without the margin the repair
+behaved the same: it had printed no progress line after 51 minutes either,
+in the same stack, so the margin was not the cause. The comment in the
+partition's settings that blames the margin is wrong on that point; it was
+left as it stands because the settings file is an input of the running
+stages, and is to be corrected with the partition's next settings change.
+r24's repair at global route, on r20's netlist and without the mended
+hold cells, took 40 minutes in all. That change touched the
 backend settings, which the tree stage also hashes, and the tree stage
 began again; it was stopped at once, its log restored and its stamp
 written anew for 18c82e6, since the margin is read only by global route.
 Global route then ran again from the same tree.
+
+The third tree stage clocked the registers from 311.1 to 430.5 ps at SS
+after its repair (placement estimates), against 310.9 to 457.4 ps for r24's
+tree.
+
+Global route's repair was still running when this record was written;
+detailed routing, extraction, views and the partition's sign-off have not
+run on the rebuild.
 
