@@ -517,7 +517,7 @@ the top).
    * - r54
      - 1e36bd3 and 18c82e6, RTL of ed0b898
      - pba_partition, rebuilt
-     - synthesis to global route (routing running when recorded)
+     - synthesis to global route (its repair stopped after 2 h 15 min)
      - -27.0 (after the tree); -299.8 (global route before repair)
      - -1.79; -63.31
      - +30.3 (SS), +1.3 (FF) after the tree; -5.4 (FF) at global route before repair

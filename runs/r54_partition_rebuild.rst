@@ -88,7 +88,12 @@ The third tree stage clocked the registers from 311.1 to 430.5 ps at SS
 after its repair (placement estimates), against 310.9 to 457.4 ps for r24's
 tree.
 
-Global route's repair was still running when this record was written;
-detailed routing, extraction, views and the partition's sign-off have not
-run on the rebuild.
+Global route's repair without the margin was stopped after 2 h 15 min,
+still in its slew repair with no progress line printed and the same stack
+(each new repeater's nets routed by the maze router at once). Detailed
+routing, extraction, views and the partition's sign-off have not run on
+the rebuild; the tree stage's database is the last stamped result. The
+repair at this level needs another way before the next attempt, for
+example repairing slew on placement estimates ahead of the global route;
+that was not tried.
 

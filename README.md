@@ -14,8 +14,8 @@ at full size. The partition is being rebuilt from synthesis for the RTL
 of ed0b898 (r54). Its tree stage now buffers the scan ports and gives the
 hold misses that repair leaves a delay cell each, which met hold after the
 tree at SS and FF in the flow's timing (+30.3 and +1.3 ps, r54 against
-r24's -30.3 and -49.8 ps), with setup at -27.0 ps; its routing had not
-finished when this was written. The last routed partition is r26, whose
+r24's -30.3 and -49.8 ps), with setup at -27.0 ps; its global-route repair
+did not finish (stopped after 2 h 15 min), so it is not routed. The last routed partition is r26, whose
 full sign-off run (r27) fails on size, slack, electrical and clocks. The
 top is routed on the r26 partition views (r35) and has been through the
 phased timing ECO (r44); its full sign-off run on that layout (r48) passes
@@ -73,7 +73,7 @@ the commit it was built from.
 | Partition gate-level simulation | every bench run from random starts | 18 of 18 items pass on the r20 synthesized and r26 final netlists, once the top's assertions wait for the reset | r36 (signoff --only gatesim), RTL of 15615d7 |
 | Partition ECO | setup and hold met after routing | repair took setup from -80.9 to -25.5 ps at SS and met hold in the flow's timing with 2,861 buffers; the incremental global route had not ended after 2 h 10 min and was stopped, so the partition stays at r26 (not met) | r29 on r26, 58d1c11 |
 | Partition after the tree, rebuilt | met at SS and FF | setup -27.0 ps at SS (TNS -1.79 ns); hold +30.3 ps at SS and +1.3 ps at FF in the flow's timing, with 15,467 hold buffers and 742 delay cells that mend what repair left (r24: -28.7, -30.3 and -49.8 ps) (setup not met) | r54, 1e36bd3 |
-| Partition global route, rebuilt | no overflow, timing nearly met | no overflow after 11 extra iterations; setup -299.8 ps at SS before repair, hold +20.1 ps at SS and -5.4 ps at FF; that run's repair with a 20% slew margin was stopped after 55 minutes, and the repair without it had run 51 minutes without a progress line when this was written | r54, 1e36bd3 and 18c82e6 |
+| Partition global route, rebuilt | no overflow, timing nearly met | no overflow after 11 extra iterations; setup -299.8 ps at SS before repair, hold +20.1 ps at SS and -5.4 ps at FF; the repair was stopped in its slew step, after 55 minutes with a 20% margin and after 2 h 15 min without one, neither having printed a progress line (not met) | r54, 1e36bd3 and 18c82e6 |
 | Top placement, credit counter anchored | setup no worse than -62 ps at placement, met after the tree | the counter stays beside out_ready; setup -6.0 ps after placement and -79.0 ps after the tree (u_egress.clear into the grant return stage), out_ready into the output FIFO's gates -64.9 ps; r49 without the anchor: -145.1 ps on out_ready (trial, not routed) | r53 on r26 views, a70b679 |
 | Top port registers after the tree, hung again | 62.5 ps from the mean | six passes: 766.9 to 872.9 ps against a free-register mean of 763.7 ps (one pass: 791.9 to 953.0 ps); setup -101.8 ps, hold -88.0 ps at SS and -100.3 ps at FF after the tree (trial, not routed; not met) | r55 on r26 views, 3884eef |
 | Top hold after the tree, mended | met at SS and FF | delay cells on r55's tree: hold from -88.0 ps at SS and -100.3 ps at FF to +23.0 and +13.8 ps with 4,319 cells, setup unchanged at -101.8 ps, in the flow's timing before legalization (trial, not routed) | r55 on r26 views, eee65ad |
@@ -144,16 +144,16 @@ when the hash of their inputs changes.
   on r44's grid; the grid of 8df4070 read 1.40% on r40's layout (r45).
 - The partition is being rebuilt (r54) for the RTL of ed0b898, whose
   synthesis differs from r26's netlist in ABC's mapping. Its tree stage
-  met hold in the flow's timing with setup at -27.0 ps; global route and
-  detailed routing were still running when this was written, so its
-  routed timing, views and sign-off are open, and the top is to be built
-  on its views after that. The last routed partition (r26, r27) had setup
+  met hold in the flow's timing with setup at -27.0 ps; its global-route
+  repair did not finish, so its routing, views and sign-off are open, and
+  the top is to be built on its views after that. The last routed partition (r26, r27) had setup
   -80.9 ps at SS with 5.2 ns of negative slack, hold -32.8 ps at SS and
   -51.8 ps at FF, and 109 slew pins. On the rebuild the global-route slew
-  repair ran for over 50 minutes without a progress line, with a 20%
-  margin and without one (r54); it was still running when this was
-  written. The slew misses are left to a partition ECO, which has not run
-  at this level. The partition's
+  repair printed no progress line in 55 minutes with a 20% margin, nor in
+  2 h 15 min without one, and was stopped (r54): it routes each new
+  repeater's nets at once. That repair needs another way before the
+  partition is routed. The slew misses are left to a partition ECO, which
+  has not run at this level. The partition's
   detailed routing needs 45.6 GB of the machine's 47, so nothing runs
   beside it.
 - The shift stagger fails: at SS each partition clocks its registers over
