@@ -64,12 +64,12 @@ set global_route_options {-critical_nets_percentage 10}
 # buffering mends. Hold rests on the repair after the tree, since hold repair
 # had not finished after 50 minutes on 156,000 cells (run r10).
 set global_route_repairs {design setup}
-# Slew and capacitance margin of that repair, in percent. Without it the
-# routed partition had 109 pins over the 0.32 ns slew limit at SS (worst
-# 0.571 ns, run r27), but with 20% the repair, which routes each new
-# buffer's nets at once, had not printed its first progress line after
-# 55 minutes (run r54), so the margin stays at zero and the slew misses
-# are left to the ECO.
+# Slew and capacitance margin of that repair, in percent. The routed
+# partition had 109 pins over the 0.32 ns slew limit at SS (worst 0.571 ns,
+# run r27). On the rebuilt tree the repair, which routes each new buffer's
+# nets at once, printed no progress line in 55 minutes with 20% nor in
+# 2 h 15 min with none (run r54), so the margin was not the cause; it stays
+# at zero until the repair is made to finish.
 set global_route_slew_margin 0
 
 # Detailed routing passes, capped so that a first pass ends within the hour
