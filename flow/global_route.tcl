@@ -55,7 +55,7 @@ if {"design" in $global_route_repairs} {
   repair_design -slew_margin $margin -cap_margin $margin
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
   estimate_parasitics -global_routing
 }
 if {"setup" in $global_route_repairs} {
@@ -67,7 +67,7 @@ if {"hold" in $global_route_repairs} {
 if {[llength $global_route_repairs] > 0} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 }
 progress "repair"
 
