@@ -18,6 +18,11 @@ The placement run again for a70b679 gave the same instances, masters and
 locations as the first (compared cell by cell; the two databases differ in
 their bytes).
 
+The placement, drawn from its DEF by flow/image.py (cells in blue, SRAMs
+in orange):
+
+.. image:: images/r54_pba_partition_place.png
+
 The tree stage ran three times (run r52 has the trials beside it):
 
 .. list-table::

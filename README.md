@@ -10,8 +10,8 @@ accumulate in FP32, and bias and output are BF16. The block is a top level
 (0.63 V, 100 C).
 
 The design is **not signed off**. The RTL, testbench and both levels are
-at full size. The partition is being rebuilt from synthesis for the RTL
-of ed0b898 (r54). Its tree stage now buffers the scan ports and gives the
+at full size. The partition was rebuilt from synthesis through its tree
+stage and global route for the RTL of ed0b898 (r54). Its tree stage now buffers the scan ports and gives the
 hold misses that repair leaves a delay cell each, which met hold after the
 tree at SS and FF in the flow's timing (+30.3 and +1.3 ps, r54 against
 r24's -30.3 and -49.8 ps), with setup at -27.0 ps; its global-route repair
@@ -142,7 +142,7 @@ when the hash of their inputs changes.
   setup phase (r47) that address these are committed but not yet in a
   routed layout. Static IR drop at the partitions is 2.99% against 1.8%
   on r44's grid; the grid of 8df4070 read 1.40% on r40's layout (r45).
-- The partition is being rebuilt (r54) for the RTL of ed0b898, whose
+- The partition was rebuilt up to global route (r54) for the RTL of ed0b898, whose
   synthesis differs from r26's netlist in ABC's mapping. Its tree stage
   met hold in the flow's timing with setup at -27.0 ps; its global-route
   repair did not finish, so its routing, views and sign-off are open, and
