@@ -46,6 +46,14 @@ proc report_corner_slack {stage} {
   }
 }
 
+# Print the number of pins over the slew, capacitance and fanout limits,
+# over all corners, so that a repair that left a net behind shows in the log
+proc report_design_rule_counts {stage} {
+  puts [format "%s: %d slew, %d capacitance and %d fanout violations" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+}
+
 # Repair hold within the level's buffer budget. A repair that runs out of
 # buffers leaves the rest to the reports rather than stopping the stage.
 proc repair_hold_within_budget {stage} {

@@ -357,8 +357,14 @@ report_corner_slack "cts before repair"
 # A level that has no ECO repair buffers its bare ports here (flow/corners.tcl)
 if {[info exists cts_port_buffer] && $cts_port_buffer ne ""} {
   puts "cts: [buffer_ports $cts_port_buffer cts $cts_buffered_ports] ports buffered"
+  # The port buffers' output nets need estimates before repair sees them:
+  # without this the scan-enable buffer kept all 16,355 loads (190 ns of
+  # slew at SS) and the repair at global route, which routes each new buffer
+  # at once, did not finish on that net (runs r54 and r56)
+  estimate_parasitics -placement
 }
 repair_design
+report_design_rule_counts "cts after design repair"
 repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin 10
 repair_hold_within_budget cts
 if {[info exists hold_mend_cells]} {

@@ -24,6 +24,18 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
+# A net that reaches this stage over its limits is repaired on placement
+# estimates first: repair with global-route parasitics routes each new
+# buffer's nets at once, and on a net with thousands of loads it did not
+# finish (runs r54 and r56)
+estimate_parasitics -placement
+report_design_rule_counts "global route, placement estimates"
+if {"design" in $global_route_repairs && [sta::max_slew_violation_count] > 0} {
+  repair_design
+  report_design_rule_counts "global route, placement estimates after repair"
+  detailed_placement
+}
+
 # Route with the layer adjustments of this level
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -48,6 +60,7 @@ puts "global_route: overflow $overflow"
 # rests on the repair after the tree.
 estimate_parasitics -global_routing
 report_corner_slack "global route before repair"
+report_design_rule_counts "global route before repair"
 if {"design" in $global_route_repairs} {
   # A level may ask for slew and capacitance margin here, for what the
   # detailed routes add to the estimates
@@ -74,6 +87,7 @@ progress "repair"
 # Report both corners
 estimate_parasitics -global_routing
 report_corner_slack "global route"
+report_design_rule_counts "global route"
 report_corner_timing $out/global_route_timing.rpt
 check_placement -verbose
 

@@ -68,8 +68,9 @@ set global_route_repairs {design setup}
 # partition had 109 pins over the 0.32 ns slew limit at SS (worst 0.571 ns,
 # run r27). On the rebuilt tree the repair, which routes each new buffer's
 # nets at once, printed no progress line in 55 minutes with 20% nor in
-# 2 h 15 min with none (run r54), so the margin was not the cause; it stays
-# at zero until the repair is made to finish.
+# 2 h 15 min with none (run r54). The cause was the scan-enable port buffer's
+# net, left with all its 16,355 loads by the tree stage (run r56), not the
+# margin, which stays at zero.
 set global_route_slew_margin 0
 
 # Detailed routing passes, capped so that a first pass ends within the hour
