@@ -46,12 +46,13 @@ proc report_corner_slack {stage} {
   }
 }
 
-# Print the number of pins over the slew, capacitance and fanout limits,
-# over all corners, so that a repair that left a net behind shows in the log
+# Print the number of pins over the slew and capacitance limits, over all
+# corners, so that a repair that left a net behind shows in the log. The
+# fanout count is left out: no fanout limit binds here, and before the first
+# repair in a session it crashed OpenROAD (CheckFanouts, signal 11).
 proc report_design_rule_counts {stage} {
-  puts [format "%s: %d slew, %d capacitance and %d fanout violations" $stage \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
+  puts [format "%s: %d slew and %d capacitance violations" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 # Repair hold within the level's buffer budget. A repair that runs out of
