@@ -534,3 +534,13 @@ the top).
      - n/a
      - n/a
      - port registers 766.9 to 872.9 ps after six passes
+   * - r56
+     - ed160cf and 8892383, RTL of ed0b898
+     - pba_partition, rebuilt
+     - tree stage, global and detailed route, extraction, GDS, views
+     - -188.6 (global route); -169.8 (after extraction)
+     - -15.65; -13.30
+     - +15.2 (SS), -5.4 (FF) after extraction
+     - 0
+     - 0 router violations after 7 passes
+     - 58% of the core; 261 buffers on the scan-enable net

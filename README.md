@@ -10,13 +10,15 @@ accumulate in FP32, and bias and output are BF16. The block is a top level
 (0.63 V, 100 C).
 
 The design is **not signed off**. The RTL, testbench and both levels are
-at full size. The partition was rebuilt from synthesis through its tree
-stage and global route for the RTL of ed0b898 (r54). Its tree stage now buffers the scan ports and gives the
-hold misses that repair leaves a delay cell each, which met hold after the
-tree at SS and FF in the flow's timing (+30.3 and +1.3 ps, r54 against
-r24's -30.3 and -49.8 ps), with setup at -27.0 ps; its global-route repair
-did not finish (stopped after 2 h 15 min), so it is not routed. The last routed partition is r26, whose
-full sign-off run (r27) fails on size, slack, electrical and clocks. The
+at full size. The partition was rebuilt from synthesis for the RTL of ed0b898 (r54) and
+routed (r56). Its tree stage buffers the scan ports and gives the hold
+misses that repair leaves a delay cell each (r54). Global route first
+buffers the scan-enable net, which the tree stage left with 16,355 loads
+and which had kept r54's global-route repair from finishing (r56). After
+extraction the rebuilt partition misses setup by 169.8 ps at SS (TNS
+-13.3 ns) and hold by 5.4 ps at FF (+15.2 ps at SS); its ECO repairs are
+still off. The last full sign-off of a routed partition before it is r27
+on r26, which fails on size, slack, electrical and clocks. The
 top is routed on the r26 partition views (r35) and has been through the
 phased timing ECO (r44); its full sign-off run on that layout (r48) passes
 routing, drc and lvs, and leaves slack (setup -95.6 ps on out_ready, hold
@@ -73,7 +75,9 @@ the commit it was built from.
 | Partition gate-level simulation | every bench run from random starts | 18 of 18 items pass on the r20 synthesized and r26 final netlists, once the top's assertions wait for the reset | r36 (signoff --only gatesim), RTL of 15615d7 |
 | Partition ECO | setup and hold met after routing | repair took setup from -80.9 to -25.5 ps at SS and met hold in the flow's timing with 2,861 buffers; the incremental global route had not ended after 2 h 10 min and was stopped, so the partition stays at r26 (not met) | r29 on r26, 58d1c11 |
 | Partition after the tree, rebuilt | met at SS and FF | setup -27.0 ps at SS (TNS -1.79 ns); hold +30.3 ps at SS and +1.3 ps at FF in the flow's timing, with 15,467 hold buffers and 742 delay cells that mend what repair left (r24: -28.7, -30.3 and -49.8 ps) (setup not met) | r54, 1e36bd3 |
-| Partition global route, rebuilt | no overflow, timing nearly met | no overflow after 11 extra iterations; setup -299.8 ps at SS before repair, hold +20.1 ps at SS and -5.4 ps at FF; the repair was stopped in its slew step, after 55 minutes with a 20% margin and after 2 h 15 min without one, neither having printed a progress line (not met) | r54, 1e36bd3 and 18c82e6 |
+| Partition global route, rebuilt | no overflow, timing nearly met | no overflow after 12 extra iterations; the scan-enable net buffered first (261 buffers); setup -188.6 ps at SS (TNS -15.65 ns) after repair, hold +13.6 ps at SS and -8.0 ps at FF (not met; r54's repair, with that net unbuffered, was stopped after 2 h 15 min) | r56, 8892383 |
+| Partition detailed route, rebuilt | no violations | no router violations after 7 passes, 815,826 um of wire, 1 h 58 min, 45.7 GB | r56, 8892383 |
+| Partition after extraction, rebuilt | met at SS and FF | setup -169.8 ps at SS (TNS -13.3 ns), hold +15.2 ps at SS and -5.4 ps at FF; 58% of the core (not met; ECO repairs off) | r56, 8892383 |
 | Top placement, credit counter anchored | setup no worse than -62 ps at placement, met after the tree | the counter stays beside out_ready; setup -6.0 ps after placement and -79.0 ps after the tree (u_egress.clear into the grant return stage), out_ready into the output FIFO's gates -64.9 ps; r49 without the anchor: -145.1 ps on out_ready (trial, not routed) | r53 on r26 views, a70b679 |
 | Top port registers after the tree, hung again | 62.5 ps from the mean | six passes: 766.9 to 872.9 ps against a free-register mean of 763.7 ps (one pass: 791.9 to 953.0 ps); setup -101.8 ps, hold -88.0 ps at SS and -100.3 ps at FF after the tree (trial, not routed; not met) | r55 on r26 views, 3884eef |
 | Top hold after the tree, mended | met at SS and FF | delay cells on r55's tree: hold from -88.0 ps at SS and -100.3 ps at FF to +23.0 and +13.8 ps with 4,319 cells, setup unchanged at -101.8 ps, in the flow's timing before legalization (trial, not routed) | r55 on r26 views, eee65ad |
@@ -142,19 +146,19 @@ when the hash of their inputs changes.
   setup phase (r47) that address these are committed but not yet in a
   routed layout. Static IR drop at the partitions is 2.99% against 1.8%
   on r44's grid; the grid of 8df4070 read 1.40% on r40's layout (r45).
-- The partition was rebuilt up to global route (r54) for the RTL of ed0b898, whose
-  synthesis differs from r26's netlist in ABC's mapping. Its tree stage
-  met hold in the flow's timing with setup at -27.0 ps; its global-route
-  repair did not finish, so its routing, views and sign-off are open, and
-  the top is to be built on its views after that. The last routed partition (r26, r27) had setup
-  -80.9 ps at SS with 5.2 ns of negative slack, hold -32.8 ps at SS and
-  -51.8 ps at FF, and 109 slew pins. On the rebuild the global-route slew
-  repair printed no progress line in 55 minutes with a 20% margin, nor in
-  2 h 15 min without one, and was stopped (r54): it routes each new
-  repeater's nets at once. That repair needs another way before the
-  partition is routed. The slew misses are left to a partition ECO, which
-  has not run at this level. The partition's
-  detailed routing needs 45.6 GB of the machine's 47, so nothing runs
+- The partition was rebuilt (r54) for the RTL of ed0b898, whose synthesis
+  differs from r26's netlist in ABC's mapping, and routed (r56). After
+  extraction it misses setup by 169.8 ps at SS (TNS -13.3 ns; r26:
+  -80.9 ps), on r24's path from a product-tree register of the bias
+  projector's head 2 into its term rounding, whose launch register is
+  clocked 106 ps after its capture register; hold is +15.2 ps at SS and
+  -5.4 ps at FF. The partition's ECO repairs are off, so these wait for
+  the ECO, which routes the whole partition again from its guides (about
+  two hours at 45 GB). The tree stage's repair leaves the scan-enable port
+  buffer's net with all 16,355 loads, although a fresh session's repair
+  buffers it at once (r56); global route now repairs it first. Why the
+  tree stage's session passes it over is not known. The partition's
+  detailed routing needs 45.7 GB of the machine's 47, so nothing runs
   beside it.
 - The shift stagger fails: at SS each partition clocks its registers over
   268 ps, and the gaps between domains are 836.6 to 983.5 ps against 1 ns
