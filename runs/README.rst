@@ -544,3 +544,33 @@ the top).
      - 0
      - 0 router violations after 7 passes
      - 58% of the core; 261 buffers on the scan-enable net
+   * - r57
+     - 2402fe2
+     - pba_partition, r56 layout
+     - sign-off in full
+     - -169.8
+     - -13.30
+     - -5.4 (FF)
+     - n/a
+     - drc passes
+     - SIGNOFF FAIL: clocks (stale row only); slack, electrical (8 slew pins), size, mutants open
+   * - r58
+     - 2402fe2 (trial, ECO repairs switched on in a scratch checkout)
+     - pba_partition, r56 layout
+     - ECO repair phase (no detailed route)
+     - -108.2 (repair's own timing)
+     - -2.86
+     - +15.0 (repair's own timing)
+     - n/a
+     - n/a
+     - 874 cells added, 1,489 resized; rebuffering failed (RSZ-0075)
+   * - r59
+     - 2402fe2, on the r56 partition views
+     - tabor_pba
+     - floorplan to global route (detailed route started)
+     - +12.4 (after the tree); +9.8 (global route)
+     - 0.00
+     - +16.7 (SS), +8.5 (FF) after the tree; -69.9 (FF) at global route
+     - 0
+     - n/a
+     - 30,402 cells placed; port registers 16.6 to 126.8 ps after the mean

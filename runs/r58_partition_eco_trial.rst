@@ -1,0 +1,39 @@
+r58: the partition's ECO repair, tried on r56
+=============================================
+
+Run r58 ran the repair phase of flow/eco.tcl (``ECO_PHASE=repair``) on a
+copy of r56's routed database, in a scratch folder with a scratch
+checkout of 2402fe2 whose partition ECO settings were changed to
+``set eco_repairs {design setup hold}``. Four threads. The phase
+extracts, repairs, legalises the changed cells and routes their nets
+globally again; the detailed routing of the whole design that follows in
+the ECO stage was not run. Nothing of this trial is in the committed flow.
+
+    eco before repair: corner ss setup WNS -169.8 ps, TNS -13303.4 ps, hold WNS 15.2 ps
+    eco before repair: corner ff setup WNS 247.8 ps, TNS 0.0 ps, hold WNS -5.4 ps
+    eco (repair): extraction after 206 s
+    [INFO RSZ-0034] Found 8 slew violations.
+    [INFO RSZ-0038] Inserted 3 buffers in 8 nets.
+    [INFO RSZ-0094] Found 377 endpoints with setup violations.
+    [WARNING RSZ-0075] makeBufferedNet failed for driver ... (over 1,000 times)
+        final |  0 | 1489 | 0 | 8 | 0 | +0.0% | -108.213 | -2863.5 | -5357.4 | 154 | ...u_term_round.negative/D
+    [INFO RSZ-0051] Resized 1489 instances: 214 up, 0 up match, 0 down, 1275 VT
+    [INFO RSZ-0046] Found 850 endpoints with hold violations.
+        final |  0 | 863 | 0 | +0.2% | 15.002 | 0.000 | ...
+    [INFO RSZ-0032] Inserted 863 hold buffers.
+    eco: 154506 unchanged cells locked, 874 cells added
+    eco: 5695 nets changed
+    eco (repair): legalisation after 594 s
+
+The phase took ten minutes, the incremental global route of the changed
+nets included (r29's, on r26 with 9,924 changed nets, had not ended after
+2 h 10 min; the stage now legalises only the changed cells, with the rest
+locked). In the repair's own timing, setup went from -169.8 to -108.2 ps
+(TNS -2.86 ns, 154 endpoints) and hold to +15.0 ps, the margin. The setup
+repair inserted no buffer: its rebuffering failed on every driver it tried
+(RSZ-0075), so it could only resize, swap thresholds and clone. The worst
+path stays the bias projector's head 2 product tree into its term
+rounding, whose launch register is clocked 106 ps after its capture
+register (r56). The ECO alone will not meet setup at the partition; the
+tree's skew on that path and the reason for the failed rebuffering are the
+next things to look at.

@@ -17,17 +17,22 @@ buffers the scan-enable net, which the tree stage left with 16,355 loads
 and which had kept r54's global-route repair from finishing (r56). After
 extraction the rebuilt partition misses setup by 169.8 ps at SS (TNS
 -13.3 ns) and hold by 5.4 ps at FF (+15.2 ps at SS); its ECO repairs are
-still off. The last full sign-off of a routed partition before it is r27
-on r26, which fails on size, slack, electrical and clocks. The
+still off. The rebuilt partition's full sign-off run (r57) passes routing,
+drc, lvs, gatesim and the clocks' port skew, and leaves slack, electrical
+(8 slew pins), size and mutants open. The partition's ECO repair, tried
+on r56 (r58), took setup to -108.2 ps and met hold in the flow's timing. The
 top is routed on the r26 partition views (r35) and has been through the
 phased timing ECO (r44); its full sign-off run on that layout (r48) passes
 routing, drc and lvs, and leaves slack (setup -95.6 ps on out_ready, hold
 -11.2 ps at FF), clocks, electrical, ir and levels open. The top's flow
 now has a denser grid (r45), an anchor that keeps the egress credit
 counter beside out_ready during placement (r53), and port-register clock
-buffers hung again on the repaired tree (r55); tried on the r26 views, its
-tree stage still misses setup by 101.8 ps and hold by about 90 ps, so it
-has not been routed with them. The open items are listed below.
+buffers hung again on the repaired tree (r55). On the rebuilt partition's
+views (r59) that flow met setup and hold after the tree (+12.4 ps and
++8.5 ps at FF) and setup at global route (+9.8 ps), with hold at global
+route -69.9 ps at FF for its ECO to repair; its port registers lie up to
+126.8 ps after the registers' mean, against 62.5 ps. Its detailed routing
+had not finished when this was written. The open items are listed below.
 
 ![Routed top level after the ECO](runs/images/r44_tabor_pba_final.png)
 
@@ -72,6 +77,7 @@ the commit it was built from.
 | Partition after extraction | met at SS and FF | setup -80.9 ps (TNS -5.2 ns) at SS, hold -32.8 ps at SS and -51.8 ps at FF (not met; no ECO repair in this pass) | r26, 91258d5 |
 | Partition die and core | 53% utilization | die 162.4 x 301.3 um, core 160.7 x 300.2 um, 53.1% placed, 58% of the core after the tree and routing | r26, 91258d5 |
 | Partition sign-off | SIGNOFF PASS | full run, SIGNOFF FAIL: gatesim, clocks (one port register 0.7 ps over) and the stale lvs row fail; mutants, size, slack and electrical open; 20 checks pass, among them routing, drc, lvs items, ir, equiv, rtl and crossings (not signed off) | r27 on r26, 9265793 |
+| Partition sign-off, rebuilt | SIGNOFF PASS | full run, SIGNOFF FAIL: clocks fails only on its stale pending row (since removed); slack (setup -169.8 ps at SS, hold -5.4 ps at FF on 2 endpoints), electrical (8 slew pins at SS, worst 0.348 ns), size and mutants open; 22 checks pass, among them routing, drc, lvs, gatesim, ir, crossings and equiv (not signed off) | r57 on r56, 2402fe2 |
 | Partition gate-level simulation | every bench run from random starts | 18 of 18 items pass on the r20 synthesized and r26 final netlists, once the top's assertions wait for the reset | r36 (signoff --only gatesim), RTL of 15615d7 |
 | Partition ECO | setup and hold met after routing | repair took setup from -80.9 to -25.5 ps at SS and met hold in the flow's timing with 2,861 buffers; the incremental global route had not ended after 2 h 10 min and was stopped, so the partition stays at r26 (not met) | r29 on r26, 58d1c11 |
 | Partition after the tree, rebuilt | met at SS and FF | setup -27.0 ps at SS (TNS -1.79 ns); hold +30.3 ps at SS and +1.3 ps at FF in the flow's timing, with 15,467 hold buffers and 742 delay cells that mend what repair left (r24: -28.7, -30.3 and -49.8 ps) (setup not met) | r54, 1e36bd3 |
@@ -81,6 +87,8 @@ the commit it was built from.
 | Top placement, credit counter anchored | setup no worse than -62 ps at placement, met after the tree | the counter stays beside out_ready; setup -6.0 ps after placement and -79.0 ps after the tree (u_egress.clear into the grant return stage), out_ready into the output FIFO's gates -64.9 ps; r49 without the anchor: -145.1 ps on out_ready (trial, not routed) | r53 on r26 views, a70b679 |
 | Top port registers after the tree, hung again | 62.5 ps from the mean | six passes: 766.9 to 872.9 ps against a free-register mean of 763.7 ps (one pass: 791.9 to 953.0 ps); setup -101.8 ps, hold -88.0 ps at SS and -100.3 ps at FF after the tree (trial, not routed; not met) | r55 on r26 views, 3884eef |
 | Top hold after the tree, mended | met at SS and FF | delay cells on r55's tree: hold from -88.0 ps at SS and -100.3 ps at FF to +23.0 and +13.8 ps with 4,319 cells, setup unchanged at -101.8 ps, in the flow's timing before legalization (trial, not routed) | r55 on r26 views, eee65ad |
+| Top after its tree, rebuilt partition's views | met at SS and FF | setup +12.4 ps at SS; hold +16.7 ps at SS and +8.5 ps at FF with 1,034 hold buffers and 249 delay cells; port registers 16.6 to 126.8 ps after the free registers' mean after six passes (port skew not met) | r59 on r56 views, 2402fe2 |
+| Top global route, rebuilt partition's views | no overflow, timing nearly met | no overflow; setup +9.8 ps at SS; hold -42.9 ps at SS and -69.9 ps at FF, left to the ECO | r59 on r56 views, 2402fe2 |
 | Top after its tree | met at SS and FF | setup -0.7 ps at SS, hold -58.0 ps at SS and -72.0 ps at FF with 138 hold buffers, on the r26 views; the output FIFO's gated registers are clocked about 180 ps after the free ones (not met) | r31 (r35 repeats it), 58d1c11 |
 | Top after global route, routed partition's views | no overflow, timing nearly met | no overflow; setup +5.4 ps at SS; hold -38.8 ps at SS, -81.9 ps at FF | r35 on r26 views, 58d1c11 |
 | Top detailed route | no violations | no router violations after 7 passes, 401,633 vias, 1 h 41 min of routing, 15.1 GB | r35 on r26 views, 58d1c11 |
@@ -128,15 +136,15 @@ when the hash of their inputs changes.
 
 - The top's placement moved with the grid of 8df4070 (r49) and put the
   output credit counter 500 um from out_ready. The placement now anchors
-  the counter beside the port while global placement runs (r53), and the
+  the counter beside the port while global placement runs (r53), the
   tree stage hangs the port-register clock buffers again on the repaired
-  tree (r55). On the r26 views the tree stage then still misses setup by
-  101.8 ps (``u_egress.clear`` into the grant return stage 2) and hold by 88.0 ps at SS and 100.3 ps at FF (inside the top and
-  on the stream input ports); two or three port groups stay about 100 ps
-  late. Mending with delay cells took that tree's hold to +23.0 and
-  +13.8 ps with 4,319 cells (r55 trial), and the top's tree stage now
-  mends. The committed flow has not been run past the tree stage at the
-  top.
+  tree (r55), and it mends hold with delay cells. On the rebuilt
+  partition's views (r59) the top then met setup and hold after its tree
+  and setup at global route, but the port-register buffers do not
+  converge: after six passes the port register groups lie 16.6 to
+  126.8 ps after the free registers' mean, against 62.5 ps, hung from leaf
+  nets up to 290 um away. Its detailed route, ECO and sign-off on these
+  views have not finished, and the views change with the partition's ECO.
 - The top (r44, r48): setup -95.6 ps in func at SS, from out_ready into
   the out_data registers through hold buffers, since the out_data
   registers are clocked up to 117 ps from the registers' mean (port skew
