@@ -73,7 +73,10 @@ added cases S1 to S4. Each row gives the failing case, its severity, the fix
      - minor
      - scan_enable is free in capture mode with its 4 ns budget. The test note
        asks for one idle shift period around the capture pulse.
-     - Sign-off timing in capture mode (next milestone).
+     - Sign-off timing in capture mode. In r57 (the r56 partition, whose
+       scan-enable net has its own tree of 261 buffers) capture-mode setup
+       passes at SS, TT and FF; capture-mode hold misses by 5.4 ps at FF
+       on a scan-in hop, not on an enable pin.
    * - R8
      - A partition ``test_mode`` port would be unread.
      - minor
