@@ -37,3 +37,22 @@ rounding, whose launch register is clocked 106 ps after its capture
 register (r56). The ECO alone will not meet setup at the partition; the
 tree's skew on that path and the reason for the failed rebuffering are the
 next things to look at.
+
+Where the worst setup paths lose their time (r56 final database, its
+extraction, four threads, a scratch script): the worst path's data take
+1,290.4 ps from the launch register's clock pin to the capture register's
+D pin, against a period of 1,250 ps less 30 ps of uncertainty and 30.6 ps
+of setup time; with the two registers clocked alike it would still miss
+by about 80 ps. Of those 1,290 ps, 360 ps pass before the first logic
+gate: the register's output (77.1 ps), three buffers (31.4, 56.3 and
+44.4 ps) and a NOR2 (151.5 ps) that the operand bit reaches as one of
+many partial-product loads. The failing capture registers (the head's
+``beat_sum`` bits and term rounding) have 15 to 137 ps of setup slack on
+their own outgoing paths and 139 to 196 ps of hold slack, so a later
+clock at them (useful skew) recovers part of the miss but not all of it
+on most of them: their outgoing slack exceeds their miss by 10 ps on
+about a third of the failing D pins (123 of 357 D pins counted, some of
+them cells whose input is named D). A shorter path for the head's operand
+bits (for example, copies of the operand registers, each driving part of
+the partial products) is the other remedy; it changes the RTL and was not
+tried.
