@@ -56,3 +56,21 @@ them cells whose input is named D). A shorter path for the head's operand
 bits (for example, copies of the operand registers, each driving part of
 the partial products) is the other remedy; it changes the RTL and was not
 tried.
+
+A second trial ran the ECO's setup phase (``ECO_PHASE=setup``, the one
+the top uses after its scan-mode hold rounds) on the repaired database of
+the first, 18 minutes, four threads. It repairs on global-route estimates
+rather than on the extraction, and there rebuffering worked (283 buffers
+inserted, no RSZ-0075):
+
+    eco before setup repair after scan hold round 1: corner ss setup WNS -130.6 ps, TNS -9232.4 ps, hold WNS 29.2 ps
+    eco before setup repair after scan hold round 1: corner ff setup WNS 224.2 ps, TNS 0.0 ps, hold WNS 0.9 ps
+    [INFO RSZ-0045] Inserted 283 buffers, 1 to split loads.
+    [INFO RSZ-0051] Resized 1603 instances: 228 up, 1 up match, 0 down, 1374 VT
+    eco after setup repair after scan hold round 1: corner ss setup WNS -123.9 ps, TNS -4943.0 ps, hold WNS 29.2 ps
+
+The negative slack halved, but the worst path moved by 6.7 ps: buffering
+does not shorten it. So the repair that fails on extracted parasitics
+fails for want of estimates (``EST-0027 no estimated parasitics`` in the
+first trial's log), and even when it works the worst paths need the RTL
+or clock change above.
