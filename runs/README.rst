@@ -567,7 +567,7 @@ the top).
    * - r59
      - 2402fe2, on the r56 partition views
      - tabor_pba
-     - floorplan to global route (detailed route started)
+     - floorplan to global route (detailed route stopped in its second pass)
      - +12.4 (after the tree); +9.8 (global route)
      - 0.00
      - +16.7 (SS), +8.5 (FF) after the tree; -69.9 (FF) at global route

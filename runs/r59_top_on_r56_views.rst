@@ -3,8 +3,9 @@ r59: the top on the rebuilt partition's views, to global route
 
 Run r59 started ``make top-final`` on the views of the r56 partition
 (flow of 2402fe2): floorplan, grid, placement, tree stage and global route
-with four threads; detailed routing was started again with eight threads
-and had not finished when this record was written. It is the first run of
+with four threads. Detailed routing, started again with eight threads,
+was stopped in its second pass after 63 minutes (first pass: 8,847
+violations) to leave the machine to the CI dry run; it is in no result. It is the first run of
 the top's flow with the credit-counter anchor (r53), the six port-buffer
 passes (r55) and hold mending at the top, all committed in earlier runs
 but tried only at the tree stage on the r26 views.

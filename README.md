@@ -32,7 +32,7 @@ views (r59) that flow met setup and hold after the tree (+12.4 ps and
 +8.5 ps at FF) and setup at global route (+9.8 ps), with hold at global
 route -69.9 ps at FF for its ECO to repair; its port registers lie up to
 126.8 ps after the registers' mean, against 62.5 ps. Its detailed routing
-had not finished when this was written. The open items are listed below.
+was stopped in its second pass. The open items are listed below.
 
 ![Routed top level after the ECO](runs/images/r44_tabor_pba_final.png)
 
