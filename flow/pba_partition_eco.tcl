@@ -12,9 +12,11 @@
 # 2 h 10 min. The ECO now routes the whole design again from its guides,
 # which took 1 h 40 min at the top (r39) and would take about as long as
 # the partition's own detailed route, and a changed partition layout reruns
-# the top from its floorplan. The repairs stay off at this level until the
-# partition is rebuilt.
-set eco_repairs {}
+# the top from its floorplan. On the rebuilt partition (r56) the repair
+# phase took ten minutes, its incremental global route included, and took
+# setup from -169.8 to -108.2 ps and hold to the margin in its own timing
+# (run r58); the whole ECO, with its detailed route, has not run here yet.
+set eco_repairs {design setup hold}
 
 # Test controls that the func SDC holds constant, freed for the second slew
 # repair (none at this level)

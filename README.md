@@ -16,8 +16,9 @@ misses that repair leaves a delay cell each (r54). Global route first
 buffers the scan-enable net, which the tree stage left with 16,355 loads
 and which had kept r54's global-route repair from finishing (r56). After
 extraction the rebuilt partition misses setup by 169.8 ps at SS (TNS
--13.3 ns) and hold by 5.4 ps at FF (+15.2 ps at SS); its ECO repairs are
-still off. The rebuilt partition's full sign-off run (r57) passes routing,
+-13.3 ns) and hold by 5.4 ps at FF (+15.2 ps at SS); it was routed with
+its ECO repairs off, and they are now switched on (not yet run through
+the ECO's detailed route). The rebuilt partition's full sign-off run (r57) passes routing,
 drc, lvs, gatesim and the clocks' port skew, and leaves slack, electrical
 (8 slew pins), size and mutants open. The partition's ECO repair, tried
 on r56 (r58), took setup to -108.2 ps and met hold in the flow's timing. The
@@ -160,9 +161,13 @@ when the hash of their inputs changes.
   -80.9 ps), on r24's path from a product-tree register of the bias
   projector's head 2 into its term rounding, whose launch register is
   clocked 106 ps after its capture register; hold is +15.2 ps at SS and
-  -5.4 ps at FF. The partition's ECO repairs are off, so these wait for
-  the ECO, which routes the whole partition again from its guides (about
-  two hours at 45 GB). The tree stage's repair leaves the scan-enable port
+  -5.4 ps at FF. The partition's ECO repairs were off for r56 and are now
+  switched on; the ECO routes the whole partition again from its guides
+  (about two hours at 45 GB) and has not run. Its repair alone reached
+  -108.2 ps (r58), and buffering does not shorten the worst paths: their
+  data take 1,290 ps, 360 ps of it spreading one operand bit over the
+  partial products, so they need copies of the operand registers (RTL) or
+  a later clock at the capture registers. The tree stage's repair leaves the scan-enable port
   buffer's net with all 16,355 loads, although a fresh session's repair
   buffers it at once (r56); global route now repairs it first. Why the
   tree stage's session passes it over is not known. The partition's
