@@ -33,20 +33,22 @@ locked). In the repair's own timing, setup went from -169.8 to -108.2 ps
 repair inserted no buffer: its rebuffering failed on every driver it tried
 (RSZ-0075), so it could only resize, swap thresholds and clone. The worst
 path stays the bias projector's head 2 product tree into its term
-rounding, whose launch register is clocked 106 ps after its capture
-register (r56). The ECO alone will not meet setup at the partition; the
+rounding, whose launch register is clocked 99.0 ps after its capture
+register after extraction (r56's final report; 106.4 ps on global routes). The ECO alone will not meet setup at the partition; the
 tree's skew on that path and the reason for the failed rebuffering are the
 next things to look at.
 
-Where the worst setup paths lose their time (r56 final database, its
-extraction, four threads, a scratch script): the worst path's data take
-1,290.4 ps from the launch register's clock pin to the capture register's
-D pin, against a period of 1,250 ps less 30 ps of uncertainty and 30.6 ps
-of setup time; with the two registers clocked alike it would still miss
-by about 80 ps. Of those 1,290 ps, 360 ps pass before the first logic
-gate: the register's output (77.1 ps), three buffers (31.4, 56.3 and
-44.4 ps) and a NOR2 (151.5 ps) that the operand bit reaches as one of
-many partial-product loads. The failing capture registers (the head's
+Where the worst setup paths lose their time (r56's final timing report,
+on its extraction): the worst path's data take 1,275.3 ps from the launch
+register's clock pin to the capture register's D pin, against a period of
+1,250 ps less 30 ps of uncertainty and 29.9 ps of setup time; with the two
+registers clocked alike it would still miss by about 70 to 85 ps, as the
+clock reconvergence credit (14.4 ps on this path) is kept or not. Of those
+1,275 ps, 359 ps pass before the first logic gate: the register's output
+(74.9 ps), three buffers (29.1, 67.5 and 43.4 ps) and a NOR2 (144.2 ps)
+that the operand bit reaches as one of many partial-product loads. The
+slack figures that follow come from a scratch script on r56's final
+database and extraction, four threads. The failing capture registers (the head's
 ``beat_sum`` bits and term rounding) have 15 to 137 ps of setup slack on
 their own outgoing paths and 139 to 196 ps of hold slack, so a later
 clock at them (useful skew) recovers part of the miss but not all of it

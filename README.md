@@ -158,14 +158,14 @@ when the hash of their inputs changes.
 - The partition was rebuilt (r54) for the RTL of ed0b898, whose synthesis
   differs from r26's netlist in ABC's mapping, and routed (r56). After
   extraction it misses setup by 169.8 ps at SS (TNS -13.3 ns; r26:
-  -80.9 ps), on r24's path from a product-tree register of the bias
-  projector's head 2 into its term rounding, whose launch register is
-  clocked 106 ps after its capture register; hold is +15.2 ps at SS and
+  -80.9 ps), on the kind of path that r24 missed on, from a product-tree
+  register of the bias projector's head 2 into its term rounding, whose launch register is
+  clocked 99.0 ps after its capture register; hold is +15.2 ps at SS and
   -5.4 ps at FF. The partition's ECO repairs were off for r56 and are now
   switched on; the ECO routes the whole partition again from its guides
   (about two hours at 45 GB) and has not run. Its repair alone reached
   -108.2 ps (r58), and buffering does not shorten the worst paths: their
-  data take 1,290 ps, 360 ps of it spreading one operand bit over the
+  data take 1,275 ps, 359 ps of it spreading one operand bit over the
   partial products, so they need copies of the operand registers (RTL) or
   a later clock at the capture registers. The tree stage's repair leaves the scan-enable port
   buffer's net with all 16,355 loads, although a fresh session's repair
