@@ -81,7 +81,7 @@ $(eval $(call stage,pba_partition,abstract,flow/abstract.tcl flow/pba_partition.
   constraints/pba_partition_func.sdc $(PARTITION)/place.stamp,$(PARTITION)/pba_partition_placed_ff.lib,\
   $(call corner_run,pba_partition,abstract)))
 
-$(eval $(call stage,pba_partition,cts,flow/cts.tcl flow/corners.tcl flow/scan_stitch.tcl \
+$(eval $(call stage,pba_partition,cts,flow/cts.tcl flow/cts_gates.tcl flow/cts_ports.tcl flow/corners.tcl flow/scan_stitch.tcl \
   flow/pba_partition_backend.tcl flow/pba_partition.tcl $(PLATFORM_INPUTS) constraints/pba_partition_func.sdc \
   $(PARTITION)/place.stamp,$(PARTITION)/cts.odb,$(call openroad_run,pba_partition,cts)))
 

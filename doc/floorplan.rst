@@ -112,6 +112,15 @@ steps, each from a run:
   top, 40 um left the output FIFO's 32 gates on a leaf net 130 ps too late
   (r21), so the top reaches farther. The long wires to moved gates are
   buffered.
+* In the partition, the moved gates of each tree net get a clock buffer
+  of their own, hung where the gates' targets less the buffer's own delay
+  fall, within 100 um, at the net's driver or at any buffer input on it
+  (flow/cts_gates.tcl). Hung straight on the tree, up to 16 gates loaded
+  one net, and the branch below the net that took 15 clocked the worst
+  setup path's launch register of r62 116.8 ps after its capture
+  register. In the tree stage's own estimate on r62's placement (r66),
+  the free leaf nets' registers spread from -31.3 to +54.1 ps of their
+  mean without the buffers and from -15.9 to +23.4 ps with them.
 * At the top, each partition's clock mux comes off the tree while it is
   built, and is then hung on the ungated net whose arrival is nearest the
   top registers' mean arrival less the partition's insertion delay, which
@@ -130,7 +139,8 @@ steps, each from a run:
   were repaired, so the stage measures each group again on the repaired
   tree and hangs its buffer again by the miss, six passes in all (r55:
   port registers from 791.9 to 953.0 ps became 766.9 to 872.9 ps). The
-  procedures are in flow/cts_ports.tcl, which only the top reads.
+  procedures are in flow/cts_ports.tcl; the partition's gate buffers use
+  its tap list.
 * After repair, the hold misses that repair leaves get a delay cell in
   front of each endpoint's data pin, one a round, while the endpoint's own
   setup slack allows (flow/corners.tcl). Repair undoes a buffer that

@@ -224,12 +224,13 @@ proc hang_by_arrival {pin target reach} {
   }
   if {$best eq ""} {
     puts "cts: no ungated tree net within $reach um of [[$pin getInst] getName], left as built"
-    return
+    return 0
   }
   $pin disconnect
   $pin connect $best
   puts [format "cts: %s on %s, arrival %.1f ps for a target of %.1f ps, %.1f um away" \
     [[$pin getInst] getName] [$best getName] $best_arrival $target $best_distance]
+  return 1
 }
 
 # Arrivals on the built tree, and the free registers' mean arrival
@@ -276,6 +277,7 @@ set candidates [tree_candidates]
 # Move each gate up the tree by its subtree's latency, to the earliest net
 # within reach if none is early enough.
 set gates_moved 0
+set moved_gates {}
 foreach inst [$block getInsts] {
   if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} {
     continue
@@ -297,11 +299,21 @@ foreach inst [$block getInsts] {
   set subtree [expr {$gated_sum / $gated_count - $gate_arrival}]
   set target [expr {$register_arrival - $subtree}]
   if {$gate_arrival - $target > $gate_move_threshold_ps} {
-    hang_by_arrival $clock_pin $target $gate_reach_um
+    if {[hang_by_arrival $clock_pin $target $gate_reach_um]} {
+      lappend moved_gates $clock_pin $target
+    }
     incr gates_moved
   }
 }
 puts "cts: $gates_moved clock gates moved up the tree"
+
+# A level that names a gate clock buffer gives the moved gates of each tree
+# net a buffer of their own (flow/cts_gates.tcl)
+set gate_buffers {}
+if {[info exists gate_clock_buffer] && $gate_clock_buffer ne "" && [llength $moved_gates] > 0} {
+  source flow/cts_gates.tcl
+  set gate_buffers [hang_gate_buffers $moved_gates]
+}
 
 # Hang each early clock pin (at the top, each partition's clock mux) where
 # the registers' mean arrival less the partition's insertion delay falls, so
@@ -316,7 +328,7 @@ if {[llength $early_pins] > 0} {
 }
 
 # A level that names port register ports gives their registers clock
-# buffers of their own (flow/cts_ports.tcl, which the partition never reads)
+# buffers of their own (flow/cts_ports.tcl)
 set port_buffers {}
 if {[llength $port_register_ports] > 0} {
   source flow/cts_ports.tcl
@@ -338,9 +350,12 @@ if {[llength $port_buffers] > 0} {
 detailed_placement
 progress "clock tree legalization"
 
-# Report the port registers' spread of arrivals
+# Report the port registers' spread of arrivals, and the gated registers'
 if {[llength $port_buffers] > 0} {
   report_port_spread $port_buffers
+}
+if {[llength $gate_buffers] > 0} {
+  report_gate_spread $gate_buffers
 }
 
 # Take the port budgets from the built tree's mean arrival

@@ -27,6 +27,21 @@ set clock_tree_options {-no_insertion_delay}
 set gate_move_threshold_ps 20
 set gate_reach_um 40
 set early_wire_ps_per_um 0.2
+# The moved gates of each tree net, where there are at least this many, get
+# a clock buffer of their own (flow/cts_gates.tcl), hung within its reach.
+# On r62's tree the moved gates loaded nine nets, up to 16 on one, and the
+# branch below the net with 15 clocked the worst setup path's launch
+# register 116.8 ps after its capture register. In the tree stage's own
+# estimate after legalization (run r66, r62's placement), the free leaf
+# nets' registers spread from -31.3 to +54.1 ps of their mean without the
+# buffers and from -15.9 to +23.4 ps with them, and the gated registers
+# from -12.3 to +88.2 ps and -15.8 to +14.0 ps. A reach of 60 um left two
+# buffers 35 and 76 ps late; BUFx12f changed little. At global route after
+# repair setup was -5.7 ps at SS (TNS -0.05 ns) against r62's -26.9 ps
+# (TNS -1.55 ns), with hold +22.1 ps at SS and -6.1 ps at FF (r66).
+set gate_clock_buffer BUFx8_ASAP7_75t_L
+set gate_buffer_min_gates 2
+set gate_buffer_reach_um 100
 set port_register_ports {}
 set early_clock_pins {}
 # The partition has no ECO repair, so the tree stage buffers the ports that

@@ -16,11 +16,12 @@
 # phase took ten minutes, its incremental global route included, and took
 # setup from -169.8 to -108.2 ps and hold to the margin in its own timing
 # (run r58); the whole ECO, with its detailed route, has not run here yet.
-# The partition was rebuilt on a new floorplan (run r60) and is routed and
-# signed off first without the ECO, which with its reroute takes over two
-# hours; switching the repairs on again reruns only the ECO and what
-# follows it.
-set eco_repairs {}
+# The partition was rebuilt on a new floorplan (run r60) and routed and
+# signed off first without the ECO (runs r62 and r63): setup -15.5 ps at
+# SS on 44 endpoints, hold -9.4 ps at FF on 9, and 9 pins over the slew
+# limit across three corners. With its tree's moved clock gates buffered
+# (run r66) it is routed again with the repairs on.
+set eco_repairs {design setup hold}
 
 # Test controls that the func SDC holds constant, freed for the second slew
 # repair (none at this level)
