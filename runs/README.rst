@@ -644,3 +644,13 @@ the top).
      - n/a
      - routing and drc pass
      - SIGNOFF FAIL: clocks (2 port registers 69.2 ps from the mean); slack, electrical (9 slew pins), size, mutants open
+   * - r66
+     - 9cbee08 with 2821f0c's tree-stage files (scratch checkout)
+     - pba_partition, r62 placement
+     - tree stage and global route (probes of five variants first)
+     - -41.6 (after the tree); -5.7 (global route)
+     - -0.05
+     - +24.3 (SS), +5.5 (FF) after the tree; +22.1 (SS), -6.1 (FF) at global route
+     - 0
+     - n/a
+     - 84 moved gates behind 9 gate buffers; setup skew 224.5 ps (r62: 273.6); 13,427 hold buffers

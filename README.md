@@ -85,6 +85,7 @@ the commit it was built from.
 | Partition global route, middle column facing west | no overflow, timing nearly met | no overflow; setup -66.0 ps at SS (TNS -31.9 ns) before repair and -26.9 ps (TNS -1.55 ns) after it, hold +23.2 ps at SS and -6.5 ps at FF (r56 on the old floorplan: -637.9 ps before repair, -188.6 ps after) (setup not met) | r60 b (scratch checkout of 0b693f8 with the floorplan files that 7bfdafa commits) |
 | Partition detailed route, middle column facing west | no violations | no router violations after 9 passes, 716,662 um of wire, 2 h 16 min, 44.6 GB | r62, 7bfdafa |
 | Partition after extraction, middle column facing west | met at SS and FF | setup -15.5 ps at SS (TNS -0.25 ns), hold +9.4 ps at SS and -9.4 ps at FF; 57% of the core; the worst path loses to 116.8 ps of clock skew (not met; ECO repairs off) | r62, 7bfdafa |
+| Partition global route, moved clock gates buffered | no overflow, timing nearly met | no overflow; setup -5.7 ps at SS (TNS -0.05 ns) after repair, hold +22.1 ps at SS and -6.1 ps at FF; setup skew after the tree 224.5 ps (r62: 273.6 ps); the gated registers within -15.8 to +14.0 ps of the free registers' mean in the tree stage's estimate (r62's stage: -12.3 to +88.2 ps) (setup not met; not yet routed) | r66 (scratch checkout of 9cbee08 with the tree-stage files that 2821f0c commits) |
 | Top placement, credit counter anchored | setup no worse than -62 ps at placement, met after the tree | the counter stays beside out_ready; setup -6.0 ps after placement and -79.0 ps after the tree (u_egress.clear into the grant return stage), out_ready into the output FIFO's gates -64.9 ps; r49 without the anchor: -145.1 ps on out_ready (trial, not routed) | r53 on r26 views, a70b679 |
 | Top port registers after the tree, hung again | 62.5 ps from the mean | six passes: 766.9 to 872.9 ps against a free-register mean of 763.7 ps (one pass: 791.9 to 953.0 ps); setup -101.8 ps, hold -88.0 ps at SS and -100.3 ps at FF after the tree (trial, not routed; not met) | r55 on r26 views, 3884eef |
 | Top hold after the tree, mended | met at SS and FF | delay cells on r55's tree: hold from -88.0 ps at SS and -100.3 ps at FF to +23.0 and +13.8 ps with 4,319 cells, setup unchanged at -101.8 ps, in the flow's timing before legalization (trial, not routed) | r55 on r26 views, eee65ad |
@@ -174,10 +175,15 @@ when the hash of their inputs changes.
   misses setup by 15.5 ps at SS (TNS -0.25 ns); hold is +9.4 ps at SS and
   -9.4 ps at FF. The worst paths now lose to clock skew: the launch
   register of the worst is clocked 116.8 ps after its capture register, on
-  a branch whose tree nets carry 9 and 15 moved clock gates. The ECO's
-  repairs are off for this pass (they were on for one commit and never ran
-  with their reroute); switched on, they rerun only the ECO and what
-  follows, about two hours at 45 GB. The ECO's repair on extracted
+  a branch whose tree nets carry 9 and 15 moved clock gates. The tree
+  stage now gives the moved gates of each net a buffer of their own
+  (2821f0c): at global route on r62's placement setup is -5.7 ps at SS
+  (TNS -0.05 ns) after repair, hold -6.1 ps at FF (r66). The worst path
+  there is a softmax lane's, with 53.5 ps of skew left on it. The ECO's
+  repairs were off for r62 and are on again in 2821f0c; the partition has
+  not been routed with the gate buffers or through its ECO with the
+  repairs on (the ECO reroutes the whole design, about two hours at
+  45 GB). The ECO's repair on extracted
   parasitics could not rebuffer on r56 (RSZ-0075, no estimates); its setup
   phase on global-route estimates could. The tree stage's repair leaves
   the scan-enable port buffer's net with all 16,355 loads, although a
