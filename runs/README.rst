@@ -654,3 +654,23 @@ the top).
      - 0
      - n/a
      - 84 moved gates behind 9 gate buffers; setup skew 224.5 ps (r62: 273.6); 13,427 hold buffers
+   * - r67
+     - 9cbee08 (r64's stages through global route, 284b3d0), on the r62 partition views
+     - tabor_pba
+     - detailed route, ECO, extraction, GDS
+     - +11.7 (after extraction)
+     - 0.00
+     - +36.3 (SS), +9.5 (FF)
+     - 0
+     - 0 router violations after 7 passes, and 9 in the ECO's reroute
+     - 546,910 um of wire; 208,137 um² of cells, 87% of the core
+   * - r68
+     - 3900e9b, with probe settings (trial)
+     - tabor_pba, r64 placement
+     - tree stage, stopped after legalisation (seven probes)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - port registers -25.3 to +40.2 ps of the all-register mean as committed; -23.3 to +28.6 ps aimed at that mean

@@ -119,3 +119,14 @@ at 306.0 ps, so 53.5 ps of skew remain on it. The placement is r62's
 (picture in r62's record), and the tree stage adds only buffers, so this
 run has no picture of its own. Detailed route, ECO and sign-off on this
 tree have not run.
+
+Detailed route beside the top's ECO
+-----------------------------------
+
+The partition's detailed route was tried from r66's global route with
+four threads, in a memory control group of 26 GB, beside the top's ECO
+(r67). The control group stopped it at 20% of the first pass. Its memory
+stood at 12.5 GB at 10% and 25.3 GB at 20%; r62's, with eight threads,
+stood at 13.2 and 26.3 GB and reached 41 GB by the end of the pass. The
+router's memory follows the routed share of the design, not its threads,
+so the partition's detailed route still needs the machine to itself.
