@@ -674,3 +674,23 @@ the top).
      - n/a
      - n/a
      - port registers -25.3 to +40.2 ps of the all-register mean as committed; -23.3 to +28.6 ps aimed at that mean
+   * - r69
+     - c94b9aa on r67
+     - tabor_pba, sign-off in full
+     - sign-off
+     - +45.1 (func, SS); -39.6 (shift, SS)
+     - -0.04
+     - -1.2 (FF)
+     - n/a
+     - routing, drc and lvs pass
+     - SIGNOFF FAIL: crossings (an entry's stale name), ir and clocks (stale rows, now removed); slack, electrical (53 slew pins at SS), levels open
+   * - r70
+     - c94b9aa with the crossing entry corrected, on r67
+     - tabor_pba, ``--only crossings``
+     - sign-off, one check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - crossings passes
