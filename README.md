@@ -11,27 +11,27 @@ accumulate in FP32, and bias and output are BF16. The block is a top level
 
 The design is **not signed off**. The RTL, testbench and both levels are
 at full size. The partition was rebuilt from synthesis for the RTL of
-ed0b898 (r54). Routed on the old floorplan (r56) it missed setup by
-169.8 ps at SS, because its middle SRAM column was a wall that the weight
-bits had to go round (r60). The column now faces west, with gaps for M2
-and M4 to cross it, and the partition routed on it (r62) misses setup by
-15.5 ps at SS (TNS -0.25 ns) and hold by 9.4 ps at FF, with its ECO's
-repairs off for this pass. Its full sign-off run (r63) passes routing,
-drc, lvs, gatesim, ir, crossings and equiv; clocks fails on two port
-registers 69.2 ps from the mean (against 62.5 ps), and slack, electrical
-(9 slew pins), size and mutants are open. Its worst paths now lose to
-clock skew (116.8 ps on the worst), on a tree branch loaded by moved clock
-gates. The top is routed on the r26 partition views (r35) and has been
-through the phased timing ECO (r44); its full sign-off run on that layout
-(r48) passes routing, drc and lvs, and leaves slack, clocks, electrical,
-ir and levels open. On the new partition's views the top's flow, with its
-port-register clock buffers now tapping the tree near them (r61), meets
-setup after its tree and at global route (+8.1 ps), with hold at global
-route -54.4 ps at FF for its ECO, and its port registers up to 77.8 ps
-after the mean, against 62.5 ps (r64); it has not been routed on them.
-The open items are listed below.
+ed0b898 (r54) and now has its middle SRAM column facing west, with gaps
+for M2 and M4 to cross it (r60). Routed on that floorplan (r62), it misses
+setup by 15.5 ps at SS and hold by 9.4 ps at FF, with its ECO's repairs
+off for that pass. Its full sign-off run (r63) fails clocks on two port
+registers 69.2 ps from the mean (against 62.5 ps), and leaves slack,
+electrical, size and mutants open. Its worst paths lost to clock skew on
+tree nets loaded by moved clock gates. The tree stage now gives those
+gates buffers of their own, and the ECO's repairs are on again (2821f0c).
+At global route, setup is -5.7 ps at SS, TNS -0.05 ns (r66; r62's stages:
+-26.9 ps); that tree has not been routed yet. The top was routed on the r62
+partition views with its port-register clock taps and the paired M9 grid
+(r67). After its ECO it meets setup (+11.7 ps at SS) and hold (+9.5 ps at
+FF) in the flow's func timing. Its full sign-off run (r69) passes
+routing, drc, lvs, gatesim, clocks, ir (1.36% against 1.8%) and mutants.
+It fails crossings on one entry's stale name, since corrected (r70), and
+two stale pending rows, since removed. It leaves open a shift-mode setup
+miss of 39.6 ps on rst_n, hold misses of about 1 ps at FF, 53 slew pins
+at SS, and levels, which waits for the partition. The open items are
+listed below.
 
-![Routed top level after the ECO](runs/images/r44_tabor_pba_final.png)
+![Routed top level after the ECO](runs/images/r67_tabor_pba_final.png)
 
 ## Documents
 
@@ -97,6 +97,10 @@ the commit it was built from.
 | Top detailed route | no violations | no router violations after 7 passes, 401,633 vias, 1 h 41 min of routing, 15.1 GB | r35 on r26 views, 58d1c11 |
 | Top ECO | setup and hold met after routing, no router violations | the phased stage of 174e68e: func repair (53 port buffers, 99 slew and 4,227 hold buffers), hold repair in shift (983) and capture (905), a second slew repair (180), then the whole design routed again from its guides with 0 violations after 8 passes (1 h 37 min, 18.3 GB) | r44, 174e68e |
 | Top after extraction | met at SS and FF | setup -73.6 ps at SS (TNS -1.27 ns, out_ready into out_data); hold +30.0 ps at SS and -11.2 ps at FF (not met; r40 with the func repair only: -70.0, +11.7 and -30.3 ps) | r44, 174e68e |
+| Top detailed route, new partition floorplan's views | no violations | no router violations after 7 passes, 537,970 um of wire, 404,938 vias, 1 h 21 min of routing, 16.5 GB | r67 on r62 views, 9cbee08 |
+| Top ECO, new partition floorplan's views | setup and hold met after routing, no router violations | 123 port buffers, 78 and 104 slew buffers, 2,083 func, 823 shift and 137 capture hold buffers, two setup phases; the whole design routed again with 0 violations after 9 passes (1 h 33 min, 18.9 GB) | r67, 9cbee08 |
+| Top after extraction, new partition floorplan's views | met at SS and FF | setup +11.7 ps at SS; hold +36.3 ps at SS and +9.5 ps at FF, in func; 208,137 um² of cells, 87% of the core | r67, 9cbee08 |
+| Top sign-off, new partition floorplan's views | SIGNOFF PASS | full run, SIGNOFF FAIL on crossings (an entry named the read data register, which this layout's stitching no longer uses; corrected, and `--only crossings` passes in r70) and on the clocks and ir pending rows, under which nothing failed (removed); 23 checks pass, among them routing, drc, lvs, gatesim, clocks, ir (1.36% against 1.8%), mutants and power (237.9 mW); slack open (setup in shift -39.6 ps at SS on rst_n into partition 0, hold -1.2 ps at FF on one scan path; func setup +45.1 ps), electrical open (53 slew pins at SS, worst 0.460 ns), levels open (not signed off) | r69 on r67, c94b9aa |
 | Top hold in the scan modes | met at SS and FF | met at SS and TT in sign-off; -11.2 ps at FF in shift and capture, on the same output-stage path as in func (r42: -191.7 ps at SS) | r48 on r44, e25a739 |
 | Top func setup after the scan modes' hold repair | met | a setup phase after each scan-mode hold round took func setup on global routes from -148.6 to +8.8 ps, with hold at FF +0.1 ps (shift) and +8.9 ps (capture) in the flow's timing; committed, not yet routed | r47 on r44's repair, 8df4070 |
 | Top IR drop, fed at the bumps | 1.8% (the top's share of 3%) | 2.99% (VDD) and 2.81% (VSS) on the r44 layout; the denser M8 and paired M9 of 8df4070 read 1.40% and 1.28% on the r40 layout with its grid rebuilt (not yet in a routed layout) | r48 on r44 (e25a739); r45 (grids of 8df4070, configuration of e25a739) |
@@ -137,34 +141,25 @@ when the hash of their inputs changes.
 
 ## Open items
 
-- The top's placement moved with the grid of 8df4070 (r49) and put the
-  output credit counter 500 um from out_ready. The placement now anchors
-  the counter beside the port while global placement runs (r53), the
-  tree stage hangs the port-register clock buffers again on the repaired
-  tree (r55), and it mends hold with delay cells. On the r56 partition's
-  views (r59) the top met setup and hold after its tree and setup at
-  global route, but the port-register buffers hung from leaf nets up to
-  290 um away and ended 16.6 to 126.8 ps after the free registers' mean,
-  against 62.5 ps. The port buffers now tap the tree at any buffer input
-  within 60 um (r61, tree stage only): 5.7 to 64.8 ps after the mean,
-  still 2.3 ps over at the late end, with 7,148 hold buffers where r59
-  had 1,034. The top's tree has 319.6 ps of setup skew at SS after the
-  stage, and near the egress its leaf nets arrive about 35 ps after the
-  mean. On the views of the partition's new floorplan (r64) the top meets
-  setup after its tree (+4.4 ps) and at global route (+8.1 ps), with no
-  overflow; hold at global route is -14.8 ps at SS and -54.4 ps at FF,
-  left to the ECO; the port registers end 12.3 to 77.8 ps after the mean,
-  and the tree stage's hold repair inserted 8,258 buffers. Its detailed
-  route, ECO and sign-off on these views have not run.
-- The top (r44, r48): setup -95.6 ps in func at SS, from out_ready into
-  the out_data registers through hold buffers, since the out_data
-  registers are clocked up to 117 ps from the registers' mean (port skew
-  against 62.5 ps); hold -11.2 ps at FF in every mode between two output
-  stages; 86 slew pins at SS (worst 0.472 ns) and 17 unbuffered output
-  ports. The port clock buffers (r46), output-port buffers and the func
-  setup phase (r47) that address these are committed but not yet in a
-  routed layout. Static IR drop at the partitions is 2.99% against 1.8%
-  on r44's grid; the grid of 8df4070 read 1.40% on r40's layout (r45).
+- The top, routed on the r62 partition views (r67) and signed off in full
+  (r69): setup in shift mode misses by 39.6 ps at SS on rst_n into
+  partition 0, through 12 hold buffers that a scan mode's hold repair put
+  on the rst_n net, which also feeds the top's own registers. The ECO's
+  own timing, on global-route estimates, read the worst shift setup at SS
+  as +139.6 ps after its shift hold repair. Hold misses by 1.0 to 1.2 ps at FF
+  on one scan path (scan_in[12] into an output FIFO entry). 53 pins at SS
+  (worst 0.460 ns, bus stage inputs), 25 at TT and 13 at FF are over the
+  0.32 ns slew limit. Port skew, IR drop (1.36%) and the port buffers now
+  pass. The tree stage's port buffers aim at the free registers' mean,
+  while sign-off counts from the mean over all registers, which lay
+  37.6 ps later after the tree stage (r68); aiming them at that mean took
+  the late end from +40.2 to +28.6 ps in a probe. The change waits, since
+  its file is also an input of the partition's tree stage. The top runs
+  again from its floorplan once the partition has new views.
+- Stitching by location decides which APB-domain registers end the
+  top's segments into the partitions' chains, and the sign-off's crossing
+  entry names them. Each new top layout may need that entry changed (r69:
+  the read data register gave way to a start-count bit).
 - The partition was rebuilt (r54) for the RTL of ed0b898 and routed
   (r56), and missed setup by 169.8 ps at SS after extraction. The cause
   was the floorplan: a partition routes only to M5, which is vertical, and
