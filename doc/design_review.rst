@@ -119,7 +119,12 @@ added cases S1 to S4. Each row gives the failing case, its severity, the fix
        derates, and each later partition is clocked 58 to 146 ps earlier
        after its domain's edge than the one before. Trials of a wider
        clock-gate reach in the partition did not narrow its window on the
-       rebuilt placement (r52). Open (README, open items).
+       rebuilt placement (r52). On the routed r67 top with four r62
+       partitions it still fails (r71): at SS the gaps after partitions 0
+       to 2 are 801.9, 977.7 and 920.3 ps, and each partition's registers
+       spread over 251 ps. The partition's gate buffers (r66) narrow the
+       tree's spread in the tree stage's estimate and are not yet routed.
+       Open (README, open items).
    * - S1
      - After an abort or a core reset, leftover pair beats (beat 5 of an
        element held by the upstream) are taken as the next job's beats 0 to

@@ -113,6 +113,12 @@ the commit it was built from.
 | Shift stagger | 1 ns between domains at SS and FF | at SS 836.6, 944.9, 919.6 and 983.5 ps between domains; at FF 959.1 ps after partition 0, the rest 1,026.8 ps or more; each partition's registers spread over 268 ps at SS (not met) | r50 on r44 and r26, checks of ed0b898 |
 | Clock slew at every clock-tree pin | the SDC's clock-path limit, if any | pass: no mode's SDC limits clock-path transition, so nothing is judged; worst read 306.7 ps at SS, 296.8 ps at FF over 104,115 pins | r50 on r44 and r26, checks of ed0b898 |
 | IR drop of both workloads | 3% per rail with the 1.25 factor | shift 2.27% (VDD) and 2.11% (VSS), within; func 9.14% and 8.52%, over, on an assumed 0.5 toggles a cycle for every net, an estimate on abstract SRAMs; fed at each bump point of r44's grid (not met) | r50 on r44 and r26, checks of ed0b898 |
+| Reset X simulation, chain walk, on the r67 top | no unknown control output; 16 chains | pass (0 misses); 16 chains of 4,486 to 4,487 flops | r71 on r67 and r62, checks of ddb0fcb |
+| Shift simulation, on the r67 top | passes through every chain | pass: 16 chains of 4,486 to 4,487 flops, 71,784 in all | r71 on r67 and r62, checks of ddb0fcb |
+| Flat timing, on the r67 top | met in every mode at SS and FF | setup -15.6 ps in func at SS (the partition's own) and -34.9 ps in shift (rst_n); hold met at SS, -34.8 ps at FF in func and -32.2 and -32.6 ps in shift and capture (scan_in ports into chain heads in the output FIFO) (not met) | r71 on r67 and r62, checks of ddb0fcb |
+| Shift stagger, on the r67 top | 1 ns between domains at SS and FF | at SS 801.9, 977.7 and 920.3 ps after partitions 0 to 2, 1,122.0 ps after partition 3; at FF 929.7 ps after partition 0, the rest 1,025.1 ps or more; each partition's registers spread over 251 ps at SS (not met) | r71 on r67 and r62, checks of ddb0fcb |
+| Clock slew at every clock-tree pin, on the r67 top | the SDC's clock-path limit, if any | pass: no mode's SDC limits clock-path transition, so nothing is judged; worst read 362.1 ps at SS and 353.9 ps at FF on the shift clock's path | r71 on r67 and r62, checks of ddb0fcb |
+| IR drop of both workloads, on the r67 top | 3% per rail with the 1.25 factor | shift 1.24% (VDD) and 1.22% (VSS), within; func 5.02% and 5.05%, over, on an assumed 0.5 toggles a cycle for every net, an estimate on abstract SRAMs (not met) | r71 on r67 and r62, checks of ddb0fcb |
 
 ## Tools
 
@@ -186,21 +192,25 @@ when the hash of their inputs changes.
   repairs it first. Why the tree stage's session passes it over is not
   known. The partition's detailed routing needs 44.6 GB of the machine's
   47, so nothing heavy runs beside it.
-- The shift stagger fails: at SS each partition clocks its registers over
-  268 ps, and the gaps between domains are 836.6 to 983.5 ps against 1 ns
-  (r50). Much of the shortfall is the top's: each later partition's
-  registers are clocked 58 to 146 ps earlier after their domain's edge
-  than the one before (earliest arrivals 751.1, 605.5, 547.2 and 455.4 ps
-  at SS, r50). Wider clock-gate reach in the partition narrowed its window on
-  r24's placement (148 to 97 ps before repair) but not on the rebuilt one,
-  where the gates crowded a few nets (r52), so the rebuild keeps the old
-  reach.
-- Flat timing fails (r50 on r44): setup -81.8 ps and hold -32.8 ps at SS
-  and -51.8 ps at FF in every mode, the worst hold equal to the
-  partition's own (r27); the top's scan-mode hold misses of r43 (-242.9 ps
-  in shift at SS) are no longer the worst. IR drop is over for the
-  functional workload at an assumed toggle rate and has not been run with
-  the bench's activity.
+- The shift stagger fails (r71 on the r67 top): at SS each partition
+  clocks its registers over 251 ps, and the gaps after partitions 0 to 2
+  are 801.9, 977.7 and 920.3 ps against 1 ns; at FF the gap after
+  partition 0 is 929.7 ps. Much of the shortfall is the top's: each later
+  partition's registers are clocked earlier after their domain's edge
+  than the one before (earliest arrivals 776.4, 579.3, 532.3 and 420.9 ps
+  at SS; r50 on r44: 751.1, 605.5, 547.2 and 455.4 ps). The partition's
+  gate buffers (r66) narrow its own window in the tree stage's estimate;
+  the top's shift-clock paths to the partitions' clock muxes are not
+  balanced yet.
+- Flat timing fails (r71 on the r67 top and r62 partition): setup
+  -15.6 ps in func at SS, the partition's own worst, and -34.9 ps in shift
+  on rst_n; hold -34.8 ps at FF from the top's scan_in ports into the
+  output FIFO entries that begin chains 11 to 15, where sign-off reads the
+  worst at -1.0 ps; hold at SS met (r50 on r44: setup -81.8 ps, hold
+  -32.8 ps at SS and -51.8 ps at FF). The project's IR check reads the
+  functional workload 5.02% over 3% at an assumed 0.5 toggles a cycle, and
+  the shift workload within (1.24%); it has not been run with the bench's
+  activity.
 - Both levels are above their planned size. The numerics that the
   specification fixes (exact product trees, FP32 accumulation, two pv banks)
   need about 17,000 flops and 130,000 cells a partition, and the partition
