@@ -694,3 +694,13 @@ the top).
      - n/a
      - n/a
      - crossings passes
+   * - r71
+     - checks of ddb0fcb, on r67 and r62
+     - both levels, the project's own checks
+     - own checks
+     - -15.6 (flat, func, SS); -34.9 (flat, shift, SS)
+     - -1.01
+     - -34.8 (flat, FF)
+     - n/a
+     - n/a
+     - reset X, shift simulation, chain walk pass; flat timing, stagger, IR estimate fail; clock slew not judged
