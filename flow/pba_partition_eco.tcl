@@ -19,8 +19,8 @@
 # The partition was rebuilt on a new floorplan (run r60) and routed and
 # signed off first without the ECO (runs r62 and r63): setup -15.5 ps at
 # SS on 44 endpoints, hold -9.4 ps at FF on 9, and 9 pins over the slew
-# limit across three corners. With its tree's moved clock gates buffered
-# (run r66) it is routed again with the repairs on.
+# limit across three corners. The next routing, on the tree whose moved
+# clock gates have buffers of their own (run r66), has the repairs on.
 set eco_repairs {design setup hold}
 
 # Test controls that the func SDC holds constant, freed for the second slew
