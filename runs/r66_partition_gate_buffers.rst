@@ -67,9 +67,10 @@ The taken variant then ran as the tree stage and global route in full,
 9cbee08 with 2821f0c's tree-stage files. It started from r62's synthesis,
 floorplan, grid and placement, copied with their stamps, beside the top's
 detailed route (r67). The cts and global-route databases are kept for the
-partition's next routing. Two comment lines in flow/cts.tcl and
-flow/pba_partition_backend.tcl changed after the stage had started. The
-stages' stamps were then written again from the committed files, and only
+partition's next routing. After the stage had started, one comment line
+in flow/cts.tcl changed, and in flow/pba_partition_backend.tcl one comment
+line was extended and two were added with this run's global route figures. The stages'
+stamps were then written again from the committed files, and only
 comments differ.
 
 .. list-table::
