@@ -9,6 +9,9 @@ set out $::env(BUILD_DIR)
 set_thread_count $threads
 set start [clock seconds]
 set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "driver"}]
+# Slew and capacitance repair aims this many percent inside the limits, so
+# that the reroute's new parasitics leave the pins within them
+set eco_design_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
 
 # Report each step with its run time
 proc progress {step} {
@@ -197,7 +200,7 @@ if {$phase eq "repair"} {
     puts "eco: [buffer_ports $eco_port_buffer eco] ports buffered"
   }
   if {"design" in $eco_repairs} {
-    repair_design
+    repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
   }
   if {"setup" in $eco_repairs} {
     repair_timing -setup -skip_pin_swap -max_passes 5 -setup_margin $eco_setup_margin
@@ -263,7 +266,7 @@ if {"design" in $eco_repairs} {
   dict for {port value} $eco_slew_free_ports {
     unset_case_analysis [get_ports $port]
   }
-  repair_design
+  repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
   dict for {port value} $eco_slew_free_ports {
     set_case_analysis $value [get_ports $port]
   }

@@ -38,3 +38,16 @@ set eco_setup_margin 10
 
 # Buffer for ports that meet logic directly
 set eco_port_buffer BUFx4_ASAP7_75t_L
+
+# Slew and capacitance repair aims 20% inside the limits, so that the
+# reroute's new parasitics leave the pins within them: with the ECO's
+# repairs off, 9 pins across three corners were over the 0.32 ns limit
+# (worst 0.341 ns, run r63), and at the top the ECO's repairs without a
+# margin left 53 pins at SS over it after the reroute (run r69)
+set eco_slew_margin 20
+
+# Hold repair in the ECO aims this far past zero, in ps, above the tree
+# stage's 15: at the top the reroute took a path 16.2 ps from the ECO's
+# margin (run r69), and flat timing reads hold inside a partition a few ps
+# worse than the partition alone
+set hold_margin 20

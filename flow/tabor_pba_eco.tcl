@@ -31,3 +31,14 @@ set eco_setup_margin 10
 
 # Buffer for ports that meet logic directly
 set eco_port_buffer BUFx4_ASAP7_75t_L
+
+# Slew and capacitance repair aims 20% inside the limits. With no margin,
+# the ECO's two repairs left 53 pins at SS over the 0.32 ns limit after the
+# reroute (worst 0.460 ns), 25 at TT and 13 at FF (run r69 on r67).
+set eco_slew_margin 20
+
+# Hold repair in the ECO aims this far past zero, in ps, above the tree
+# stage's 15: after the reroute a scan path that the ECO had left at its
+# margin missed hold by 1.2 ps at FF in sign-off (run r69), and func hold
+# at FF came out 5.5 ps under the margin (run r67)
+set hold_margin 25
