@@ -183,6 +183,8 @@ if {$phase eq "driver"} {
     }
   }
   run_phase route
+  run_phase detail
+  run_phase report
   exit
 }
 
@@ -250,8 +252,61 @@ if {$phase eq "setup"} {
   exit
 }
 
-if {$phase ne "route"} {
+if {$phase ni {route detail report}} {
   error "eco: unknown phase $phase"
+}
+
+if {$phase eq "detail"} {
+  # Route the whole design again from its guides, in a session that holds the
+  # layout and one corner's views alone: beside the repair's two corners and
+  # timing data, the partition's reroute reached 47.1 GB of the machine's 48
+  # in its first pass (run r73), 5 GB above its detailed route alone
+  read_kit_views $block_lefs $block_libs
+  read_db $out/eco_slew.odb
+  set block [ord::get_db_block]
+  if {![grt::have_routes]} {
+    error "eco: the database holds no global routes"
+  }
+
+  # Take every signal wire off. Routing only the changed nets into the kept
+  # wires failed: the detailed router's first pass reached 1,069,980
+  # violations (runs r35, r39).
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set_routing_layers -signal $min_layer-$max_layer
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $detail_route_passes -verbose 1
+  progress "detailed route"
+
+  # Fill again and reconnect the supplies
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+
+  # Count the router's violations
+  set violations 0
+  if {[file exists $out/eco_drc.rpt]} {
+    set report [open $out/eco_drc.rpt]
+    set violations [regexp -all -line {^violation type:} [read $report]]
+    close $report
+  }
+  puts "eco: $violations violations after the last pass"
+
+  # Write the layout before extraction, which drops the router's patches
+  # (run r40 lost them: 19,481 minimum-area errors on M2 in sign-off)
+  write_db $out/eco.odb
+  exit
+}
+
+if {$phase eq "report"} {
+  # Report on the new extraction, with both corners and the func constraints
+  read_design $out/eco.odb func
+  extract $out/eco.spef
+  report_corner_slack "eco"
+  exit
 }
 
 # Repair slew and capacitance once more on the global routes, which the new
@@ -275,37 +330,6 @@ if {"design" in $eco_repairs} {
   progress "second slew repair"
 }
 
-# Take every signal wire off and route the whole design again from its
-# guides. Routing only the changed nets into the kept wires failed: the
-# detailed router's first pass reached 1,069,980 violations (runs r35, r39).
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {![$net isSpecial] && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set_routing_layers -signal $min_layer-$max_layer
-detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $detail_route_passes -verbose 1
-progress "detailed route"
-
-# Fill again and reconnect the supplies
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Count the router's violations
-set violations 0
-if {[file exists $out/eco_drc.rpt]} {
-  set report [open $out/eco_drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $report]]
-  close $report
-}
-puts "eco: $violations violations after the last pass"
-
-# Write the layout before extraction, which drops the router's patches
-# (run r40 lost them: 19,481 minimum-area errors on M2 in sign-off)
-write_db $out/eco.odb
-
-# Report on the new extraction
-extract $out/eco.spef
-report_corner_slack "eco"
+# The router runs in a session of its own (the detail phase)
+write_db $out/eco_slew.odb
+progress "repaired design written"
