@@ -16,6 +16,15 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_clock_select]
 set_case_analysis 1 [get_ports scan_enable]
 
+# The tester holds both resets released during shift (doc/test.rst). With
+# scan_enable at 1 every flop takes its scan input, so no register takes a
+# reset in this mode. Left free, rst_n was timed from the top's edge into
+# partition 0's next edge, 5 ns later less its 4 ns budget, and its setup
+# there missed by 39.6 ps at SS through the hold buffers that the scan modes'
+# repair put on the rst_n net for the reset synchronizer (run r69). Func and
+# capture leave both resets free.
+set_case_analysis 1 [get_ports {rst_n presetn}]
+
 # The timer's clock network ignores case analysis, so the unselected clk input
 # of each partition clock mux is also cut to keep shift_clk_top out of the partitions
 set_disable_timing -from A1 -to Y [get_cells {g_partition_clock[*].u_partition_clock_mux.u_mux}]

@@ -88,8 +88,13 @@ partition's clock pin. The flow moves it there after global placement,
 because the tree builder leaves a net with one sink unbuffered and the
 placer had pulled the muxes to the scan clock pins in the north-east corner.
 Chain c ends in partition c/4, so the scan_out pins of chains 4p to 4p+3
-stand on the north edge above partition p, and the other test pins above
-the east strip.
+stand on the north edge above partition p. Each shift clock pin scan_clkp
+stands on the north edge above the channel west of partition p, over its
+clock mux, so that the four shift clocks take alike wires to their
+partitions; the stagger needs their arrivals to agree. On the r67 top, with
+them above the east strip, the partitions' earliest shift clock arrivals at
+SS were 776.4, 579.3, 532.3 and 420.9 ps (run r71). The other test pins
+stand above the east strip.
 
 Clock trees
 -----------

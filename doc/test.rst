@@ -36,8 +36,10 @@ Modes
 
 In both scan modes the APB registers run on ``clk``, and ``pclk`` is not used.
 The reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` act directly
-on the registers. Their value does not matter during shift, and the pattern
-controls them during capture.
+on the registers. Hold both high during shift: no register takes them then,
+since ``scan_enable`` selects every scan input, and the shift constraints hold
+them at 1, so no path from them is timed in that mode. The pattern controls
+them during capture.
 
 Shift clocks
 ------------

@@ -60,6 +60,33 @@ proc port_registers {patterns} {
   return [dict values $registers]
 }
 
+# The mean clock arrival over every register, gated or not. The SDC's port
+# budgets and sign-off's port-register skew count from this mean, which at
+# the top lay 37.6 ps after the free registers' mean after the tree stage
+# on r64's placement (run r68).
+proc all_register_arrival {} {
+  global block flop_pattern
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $flop_pattern [[$inst getMaster] getName]]} {
+      set sum [expr {$sum + [clock_arrival [$inst getName]/CLK]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# The mean that the port buffers aim at: every register's with a level's
+# port_buffer_reference of all, else the free registers'
+proc port_reference_arrival {} {
+  global port_buffer_reference
+  if {[info exists port_buffer_reference] && $port_buffer_reference eq "all"} {
+    return [all_register_arrival]
+  }
+  return [free_register_arrival]
+}
+
 # Candidate taps for the port buffers: every input pin of a buffer on an
 # ungated tree net, at that pin's place and arrival, besides the net's
 # driver. With the drivers alone, the nets early enough for a port group
@@ -133,11 +160,12 @@ proc hang_port_buffers {} {
     estimate_parasitics -placement
     set tree_nets $candidates
     set candidates [port_tap_candidates]
+    set reference [port_reference_arrival]
     foreach buffer $port_buffers {
       lassign [mean_register_arrival [[$buffer findITerm Y] getNet]] group_sum group_count
       set buffer_arrival [clock_arrival [$buffer getName]/A]
       set subtree [expr {$group_sum / $group_count - $buffer_arrival}]
-      hang_by_arrival [$buffer findITerm A] [expr {$register_arrival - $subtree}] $port_buffer_reach_um
+      hang_by_arrival [$buffer findITerm A] [expr {$reference - $subtree}] $port_buffer_reach_um
     }
     set candidates $tree_nets
   }
@@ -185,7 +213,7 @@ proc hang_port_buffers_again {port_buffers} {
   for {set pass 2} {$pass <= $port_buffer_passes} {incr pass} {
     estimate_parasitics -placement
     set candidates [port_tap_candidates]
-    set register_arrival [free_register_arrival]
+    set register_arrival [port_reference_arrival]
     set misses {}
     set rehung 0
     foreach buffer $port_buffers {
@@ -199,7 +227,7 @@ proc hang_port_buffers_again {port_buffers} {
     }
     set misses [lsort -real $misses]
     set removed [remove_unloaded_buffers]
-    puts [format "cts: port buffer pass %d, free registers' mean %.1f ps, groups from %+.1f to %+.1f ps of it, %d hung again, %d unloaded buffers removed" \
+    puts [format "cts: port buffer pass %d, reference mean %.1f ps, groups from %+.1f to %+.1f ps of it, %d hung again, %d unloaded buffers removed" \
       $pass $register_arrival [lindex $misses 0] [lindex $misses end] $rehung $removed]
     estimate_parasitics -placement
     repair_clock_nets
@@ -218,6 +246,6 @@ proc report_port_spread {port_buffers} {
     }
   }
   set arrivals [lsort -real $arrivals]
-  puts [format "cts: %d port registers clocked from %.1f to %.1f ps, free registers' mean %.1f ps" [llength $arrivals] \
-    [lindex $arrivals 0] [lindex $arrivals end] [free_register_arrival]]
+  puts [format "cts: %d port registers clocked from %.1f to %.1f ps, free registers' mean %.1f ps, all registers' %.1f ps" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [free_register_arrival] [all_register_arrival]]
 }

@@ -49,13 +49,28 @@ set macro_pin_halo 4.32
 # the upper SRAM had its M4 access against the lower one (run r25).
 set macro_stack_gap 1.152
 
-# Pins by side, with the APB port above the west strip and the test port above the east strip
+# Pins by side, with the APB port above the west strip and the other test
+# pins above the east strip
 set pin_groups {
   stream_in  west  {clk rst_n pair_* token_*}
   stream_out east  {out_*}
   apb        north {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}
-  test       north {test_mode scan_enable scan_clock_select scan_clk* scan_in*}
+  test       north {test_mode scan_enable scan_clock_select scan_in*}
 }
+
+# Each partition's shift clock pin stands on the north edge above its clock
+# mux (the span is set in flow/tabor_pba_floorplan.tcl), so that the four
+# shift clocks take alike wires to their partitions. Above the east strip,
+# with the other test pins, scan_clk0 crossed the die to partition 0: the
+# partitions' earliest shift clock arrivals at SS were 776.4, 579.3, 532.3
+# and 420.9 ps, which left 801.9 ps between the edges of partitions 0 and 1
+# against the stagger's 1 ns (run r71, on the r67 top).
+foreach partition {0 1 2 3} {
+  lappend pin_groups shift_clock$partition north [list scan_clk$partition]
+}
+# How far west of its partition a shift clock pin's span begins, in um: the
+# clock mux's origin stands 2.7 um west of the partition (run r67)
+set shift_clock_pin_reach 4.5
 
 # Chain c ends in partition c/4, so its scan_out pin stands above that
 # partition, next to the partition's own scan pins

@@ -66,6 +66,13 @@ set port_buffer_tolerance_ps 10
 # 829.0 ps after the tree stage, against a free registers' mean of 764.2 ps
 # (run r61): 5.7 to 64.8 ps after it, against 62.5 ps in sign-off
 set port_buffer_reach_um 60
+# The mean that the port buffers aim at. The SDC's port budgets and
+# sign-off's port-register skew count from the mean over every register,
+# which lay 37.6 ps after the free registers' mean on r64's placement. Aimed
+# at it, the tree stage took the port registers from -25.3..+40.2 ps to
+# -23.3..+28.6 ps of that mean there (run r68, a probe of the tree stage
+# alone; not yet routed).
+set port_buffer_reference all
 set hold_margin 15
 set hold_buffer_percent 20
 # Delay cells mend what hold repair leaves (flow/corners.tcl). On r55's

@@ -50,5 +50,9 @@ set pin_spans [dict create \
   test [expr {$x - $channel_width + $macro_halo}]-$die_width]
 foreach partition {0 1 2 3} span $partition_spans {
   dict set pin_spans chain_out$partition $span
+  # The shift clock pin over the channel west of the partition, where its
+  # clock mux stands beside the partition's clock pin (flow/place.tcl)
+  set partition_west [lindex [split $span -] 0]
+  dict set pin_spans shift_clock$partition [expr {$partition_west - $shift_clock_pin_reach}]-[expr {$partition_west - $macro_halo}]
 }
 set pin_exclusions {}
