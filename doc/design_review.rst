@@ -124,6 +124,9 @@ added cases S1 to S4. Each row gives the failing case, its severity, the fix
        to 2 are 801.9, 977.7 and 920.3 ps, and each partition's registers
        spread over 251 ps. The partition's gate buffers (r66) narrow the
        tree's spread in the tree stage's estimate and are not yet routed.
+       The top's shift clock pins stood above the east strip, so scan_clk0
+       crossed the die to partition 0; 37df75e puts each pin above its
+       partition's clock mux, which has not been laid out yet.
        Open (README, open items).
    * - S1
      - After an abort or a core reset, leftover pair beats (beat 5 of an
