@@ -58,8 +58,9 @@ registers and the start count (signoff/tabor_pba.toml after c94b9aa), and
      - pass
 
 The shift-mode setup miss is the rst_n input into partition 0, whose
-capture edge comes 5 ns after the top's launch edge. The path passes 12 hold buffers that
-the ECO's hold repair put on the rst_n net. The func SDC sets no hold check
+capture edge comes 5 ns after the top's launch edge. The path passes 11 hold buffers (and
+the ECO's port buffer) that the ECO's hold repair put on the rst_n net (r72
+counts them). The func SDC sets no hold check
 on rst_n, so they come from a scan mode's repair, and they delay the
 branch into the partition as well. The hold misses are about a picosecond
 on one scan path. Levels stays open, since the partition's latest full

@@ -151,7 +151,7 @@ when the hash of their inputs changes.
 
 - The top, routed on the r62 partition views (r67) and signed off in full
   (r69): setup in shift mode misses by 39.6 ps at SS on rst_n into
-  partition 0, through 12 hold buffers that a scan mode's hold repair put
+  partition 0, through 11 hold buffers that a scan mode's hold repair put
   on the rst_n net, which also feeds the top's own registers. The ECO's
   own timing, on global-route estimates, read the worst shift setup at SS
   as +139.6 ps after its shift hold repair. Hold misses by 1.0 to 1.2 ps at FF
@@ -168,7 +168,7 @@ when the hash of their inputs changes.
   net's hold buffers came from the scan modes' repair for the reset
   synchronizer's first stage, whose hold slack on r67 is now +67.1 ps at
   FF in shift and +126.0 ps in capture, in the flow's timing on r67's
-  extraction. None of 37df75e has run through the top's layout; the top
+  extraction (r72). None of 37df75e has run through the top's layout; the top
   runs again from its floorplan once the partition has new views.
 - Stitching by location decides which APB-domain registers end the
   top's segments into the partitions' chains, and the sign-off's crossing
