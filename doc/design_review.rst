@@ -125,7 +125,7 @@ added cases S1 to S4. Each row gives the failing case, its severity, the fix
        spread over 251 ps. The partition's gate buffers (r66) narrow the
        tree's spread in the tree stage's estimate and are not yet routed.
        The top's shift clock pins stood above the east strip, so scan_clk0
-       crossed the die to partition 0; 6495d2e puts each pin above its
+       crossed the die to partition 0; 0d19739 puts each pin above its
        partition's clock mux, which has not been laid out yet.
        Open (README, open items).
    * - S1

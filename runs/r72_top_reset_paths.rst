@@ -40,7 +40,7 @@ sign-off (r69); the path runs from the top's shift edge at 5 ns plus the
 4 ns budget to partition 0's next edge at 10 ns.
 
 In shift mode scan_enable selects every flop's scan input, so no register
-takes rst_n or presetn there. 6495d2e holds both at 1 in the shift SDC, and
+takes rst_n or presetn there. 0d19739 holds both at 1 in the shift SDC, and
 doc/test.rst asks the tester to hold them high during shift. Capture
 leaves them free, and its hold repair alone then sets the delay on the
 rst_n net.
@@ -66,7 +66,7 @@ All four shift clock pins stood above the east strip, so scan_clk0
 crossed the die: in r69's shift report at SS its path ran through six
 BUFx16f wire buffers and the mux to partition 0's clock pin at 563.4 ps.
 That is the order of the partitions' earliest shift arrivals in r71
-(776.4, 579.3, 532.3 and 420.9 ps). 6495d2e puts each pin on the north
+(776.4, 579.3, 532.3 and 420.9 ps). 0d19739 puts each pin on the north
 edge over the channel west of its partition, within 4.5 um west of the
 partition and clear of the 1.08 um halo, above its mux. It has not been
 laid out yet.

@@ -161,14 +161,14 @@ when the hash of their inputs changes.
   pass. The tree stage's port buffers aimed at the free registers' mean,
   while sign-off counts from the mean over all registers, which lay
   37.6 ps later after the tree stage (r68); aiming them at that mean took
-  the late end from +40.2 to +28.6 ps in a probe, and 6495d2e makes it the
-  top's setting. 6495d2e also holds rst_n and presetn at 1 in shift mode,
+  the late end from +40.2 to +28.6 ps in a probe, and 0d19739 makes it the
+  top's setting. 0d19739 also holds rst_n and presetn at 1 in shift mode,
   where scan_enable selects every scan input, so that no shift path starts
   at a reset (doc/test.rst asks the tester to hold them high). The rst_n
   net's hold buffers came from the scan modes' repair for the reset
   synchronizer's first stage, whose hold slack on r67 is now +67.1 ps at
   FF in shift and +126.0 ps in capture, in the flow's timing on r67's
-  extraction (r72). None of 6495d2e has run through the top's layout; the top
+  extraction (r72). None of 0d19739 has run through the top's layout; the top
   runs again from its floorplan once the partition has new views.
 - Stitching by location decides which APB-domain registers end the
   top's segments into the partitions' chains, and the sign-off's crossing
@@ -210,7 +210,7 @@ when the hash of their inputs changes.
   gate buffers (r66) narrow its own window in the tree stage's estimate.
   The top's shift clock pins stood above the east strip, so scan_clk0
   crossed the die: on r69's timing its path reached partition 0's clock
-  pin at 563.4 ps at SS through six wire buffers and the mux. 6495d2e
+  pin at 563.4 ps at SS through six wire buffers and the mux. 0d19739
   puts each scan_clkp above its partition's clock mux; not yet laid out.
 - Flat timing fails (r71 on the r67 top and r62 partition): setup
   -15.6 ps in func at SS, the partition's own worst, and -34.9 ps in shift
