@@ -704,3 +704,23 @@ the top).
      - n/a
      - n/a
      - reset X, shift simulation, chain walk pass; flat timing, stagger, IR estimate fail; clock slew not judged
+   * - r72
+     - 5ae345d, on r67
+     - tabor_pba, an OpenSTA session a mode on the routed layout
+     - analysis
+     - +31.7 (shift, SS, rst_n into partition 0)
+     - n/a
+     - +67.1 (FF, shift, rst_n into the reset synchronizer)
+     - n/a
+     - n/a
+     - rst_n's 11 hold buffers serve the synchronizer's first stage; the shift clock pins stood above the east strip
+   * - r73
+     - 5ae345d (detailed route), 03fcbc4 and 9e906de (ECO), on r66's tree and global route
+     - pba_partition
+     - detailed route; ECO repair; reroute stopped at pass 6
+     - -14.3 (routed, flow's extraction); +10.3 (ECO's own timing after repair)
+     - -0.03
+     - -22.6 (FF, routed)
+     - n/a
+     - detailed route 0 after 12 passes; ECO reroute 2,725 after 6 passes
+     - 2,336 hold buffers in the ECO; the west input gap at 86 to 93% in 10 um bins

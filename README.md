@@ -86,6 +86,9 @@ the commit it was built from.
 | Partition detailed route, middle column facing west | no violations | no router violations after 9 passes, 716,662 um of wire, 2 h 16 min, 44.6 GB | r62, 7bfdafa |
 | Partition after extraction, middle column facing west | met at SS and FF | setup -15.5 ps at SS (TNS -0.25 ns), hold +9.4 ps at SS and -9.4 ps at FF; 57% of the core; the worst path loses to 116.8 ps of clock skew (not met; ECO repairs off) | r62, 7bfdafa |
 | Partition global route, moved clock gates buffered | no overflow, timing nearly met | no overflow; setup -5.7 ps at SS (TNS -0.05 ns) after repair, hold +22.1 ps at SS and -6.1 ps at FF; setup skew after the tree 224.5 ps (r62: 273.6 ps); the gated registers within -15.8 to +14.0 ps of the free registers' mean in the tree stage's estimate (r62's stage: -12.3 to +88.2 ps) (setup not met; not yet routed) | r66 (scratch checkout of 9cbee08 with the tree-stage files that 2821f0c commits) |
+| Partition detailed route, moved clock gates buffered | no violations | no router violations after 12 passes, 712,678 um of wire, 1 h 33 min, 43.9 GB | r73, 5ae345d |
+| Partition after extraction, moved clock gates buffered | met at SS and FF | setup -14.3 ps at SS (TNS -0.03 ns), hold +16.5 ps at SS and -22.6 ps at FF, in the ECO's extraction before its repair (not met) | r73, 5ae345d |
+| Partition ECO, moved clock gates buffered | setup and hold met after routing, no router violations | repair: 36 slew buffers, 100 cells resized for setup (+10.3 ps in its own timing), 2,336 hold buffers at a 20 ps margin; the reroute of the whole design had 2,725 violations after 6 passes (the detailed route: 60) and was stopped (not met) | r73, 03fcbc4 and 9e906de |
 | Top placement, credit counter anchored | setup no worse than -62 ps at placement, met after the tree | the counter stays beside out_ready; setup -6.0 ps after placement and -79.0 ps after the tree (u_egress.clear into the grant return stage), out_ready into the output FIFO's gates -64.9 ps; r49 without the anchor: -145.1 ps on out_ready (trial, not routed) | r53 on r26 views, a70b679 |
 | Top port registers after the tree, hung again | 62.5 ps from the mean | six passes: 766.9 to 872.9 ps against a free-register mean of 763.7 ps (one pass: 791.9 to 953.0 ps); setup -101.8 ps, hold -88.0 ps at SS and -100.3 ps at FF after the tree (trial, not routed; not met) | r55 on r26 views, 3884eef |
 | Top hold after the tree, mended | met at SS and FF | delay cells on r55's tree: hold from -88.0 ps at SS and -100.3 ps at FF to +23.0 and +13.8 ps with 4,319 cells, setup unchanged at -101.8 ps, in the flow's timing before legalization (trial, not routed) | r55 on r26 views, eee65ad |
@@ -188,18 +191,28 @@ when the hash of their inputs changes.
   stage now gives the moved gates of each net a buffer of their own
   (2821f0c): at global route on r62's placement setup is -5.7 ps at SS
   (TNS -0.05 ns) after repair, hold -6.1 ps at FF (r66). The worst path
-  there is a softmax lane's, with 53.5 ps of skew left on it. The ECO's
-  repairs were off for r62 and are on again in 2821f0c; the partition has
-  not been routed with the gate buffers or through its ECO with the
-  repairs on (the ECO reroutes the whole design, about two hours at
-  45 GB). The ECO's repair on extracted
+  there is a softmax lane's, with 53.5 ps of skew left on it. Routed on
+  that tree (r73), the partition had no router violations after 12 passes
+  (1 h 33 min) and, on the flow's extraction, setup -14.3 ps at SS (TNS
+  -0.03 ns), hold +16.5 ps at SS and -22.6 ps at FF. The ECO, with its
+  repairs on, a 20% slew margin and a 20 ps hold margin (03fcbc4), put in
+  2,336 hold buffers and took setup to +10.3 ps in its own timing, but its
+  reroute of the whole design did not converge as the detailed route had:
+  2,725 violations after six passes against 60, and it was stopped. The
+  fullest 10 um bins after the repair, 86 to 93% of their area, lie in
+  the west gap where the bus input pins stand, crowded with hold buffers.
+  The repaired design waits in the build for its reroute; final, GDS and
+  views have not run, so the views are still r62's. Its first reroute,
+  in the repair's session, reached 47.1 GB of the machine's 48; the
+  reroute now runs in a session of its own (9e906de, 45.7 GB at most).
+  The ECO's repair on extracted
   parasitics could not rebuffer on r56 (RSZ-0075, no estimates); its setup
   phase on global-route estimates could. The tree stage's repair leaves
   the scan-enable port buffer's net with all 16,355 loads, although a
   fresh session's repair buffers it at once (r56); global route now
   repairs it first. Why the tree stage's session passes it over is not
-  known. The partition's detailed routing needs 44.6 GB of the machine's
-  47, so nothing heavy runs beside it.
+  known. The partition's detailed routing needs 43.9 to 45.7 GB of the
+  machine's 48, so nothing heavy runs beside it.
 - The shift stagger fails (r71 on the r67 top): at SS each partition
   clocks its registers over 251 ps, and the gaps after partitions 0 to 2
   are 801.9, 977.7 and 920.3 ps against 1 ns; at FF the gap after
