@@ -724,3 +724,13 @@ the top).
      - n/a
      - detailed route 0 after 12 passes; ECO reroute 2,725 after 6 passes
      - 2,336 hold buffers in the ECO; the west input gap at 86 to 93% in 10 um bins
+   * - r74
+     - 88f5a91, on r67
+     - tabor_pba, ``signoff run --only timing``
+     - sign-off, timing group
+     - +45.1 (func, SS); +200.8 (shift, SS)
+     - n/a
+     - -1.2 (FF)
+     - n/a
+     - n/a
+     - slack and electrical open; sdc, constrained, exceptions, clocks pass
