@@ -104,6 +104,7 @@ the commit it was built from.
 | Top ECO, new partition floorplan's views | setup and hold met after routing, no router violations | 123 port buffers, 78 and 104 slew buffers, 2,083 func, 823 shift and 137 capture hold buffers, two setup phases; the whole design routed again with 0 violations after 9 passes (1 h 33 min, 18.9 GB) | r67, 9cbee08 |
 | Top after extraction, new partition floorplan's views | met at SS and FF | setup +11.7 ps at SS; hold +36.3 ps at SS and +9.5 ps at FF, in func; 208,137 um² of cells, 87% of the core | r67, 9cbee08 |
 | Top sign-off, new partition floorplan's views | SIGNOFF PASS | full run, SIGNOFF FAIL on crossings (an entry named the read data register, which this layout's stitching no longer uses; corrected, and `--only crossings` passes in r70) and on the clocks and ir pending rows, under which nothing failed (removed); 23 checks pass, among them routing, drc, lvs, gatesim, clocks, ir (1.36% against 1.8%), mutants and power (237.9 mW); slack open (setup in shift -39.6 ps at SS on rst_n into partition 0, hold -1.2 ps at FF on one scan path; func setup +45.1 ps), electrical open (53 slew pins at SS, worst 0.460 ns), levels open (not signed off) | r69 on r67, c94b9aa |
+| Top timing with the resets held in shift | met at SS and FF | `--only timing` on r67 with 0d19739's shift SDC: shift setup +200.8 ps at SS (r69: -39.6 ps on rst_n), func setup +45.1 ps; hold -1.0 to -1.2 ps at FF on one scan path and the 53, 25 and 13 slew pins unchanged; sdc, constrained, exceptions and clocks pass (slack and electrical open) | r74 on r67, 88f5a91 |
 | Top hold in the scan modes | met at SS and FF | met at SS and TT in sign-off; -11.2 ps at FF in shift and capture, on the same output-stage path as in func (r42: -191.7 ps at SS) | r48 on r44, e25a739 |
 | Top func setup after the scan modes' hold repair | met | a setup phase after each scan-mode hold round took func setup on global routes from -148.6 to +8.8 ps, with hold at FF +0.1 ps (shift) and +8.9 ps (capture) in the flow's timing; committed, not yet routed | r47 on r44's repair, 8df4070 |
 | Top IR drop, fed at the bumps | 1.8% (the top's share of 3%) | 2.99% (VDD) and 2.81% (VSS) on the r44 layout; the denser M8 and paired M9 of 8df4070 read 1.40% and 1.28% on the r40 layout with its grid rebuilt (not yet in a routed layout) | r48 on r44 (e25a739); r45 (grids of 8df4070, configuration of e25a739) |
@@ -153,15 +154,16 @@ when the hash of their inputs changes.
 ## Open items
 
 - The top, routed on the r62 partition views (r67) and signed off in full
-  (r69): setup in shift mode misses by 39.6 ps at SS on rst_n into
+  (r69): setup in shift mode missed by 39.6 ps at SS on rst_n into
   partition 0, through 11 hold buffers that a scan mode's hold repair put
   on the rst_n net, which also feeds the top's own registers. The ECO's
   own timing, on global-route estimates, read the worst shift setup at SS
   as +139.6 ps after its shift hold repair. Hold misses by 1.0 to 1.2 ps at FF
   on one scan path (scan_in[12] into an output FIFO entry). 53 pins at SS
   (worst 0.460 ns, bus stage inputs), 25 at TT and 13 at FF are over the
-  0.32 ns slew limit. Port skew, IR drop (1.36%) and the port buffers now
-  pass. The tree stage's port buffers aimed at the free registers' mean,
+  0.32 ns slew limit; 03fcbc4 gives the ECO's slew repair a 20% margin
+  and its hold repair 25 ps at the top, not yet run there. Port skew, IR
+  drop (1.36%) and the port buffers now pass. The tree stage's port buffers aimed at the free registers' mean,
   while sign-off counts from the mean over all registers, which lay
   37.6 ps later after the tree stage (r68); aiming them at that mean took
   the late end from +40.2 to +28.6 ps in a probe, and 0d19739 makes it the
@@ -171,7 +173,10 @@ when the hash of their inputs changes.
   net's hold buffers came from the scan modes' repair for the reset
   synchronizer's first stage, whose hold slack on r67 is now +67.1 ps at
   FF in shift and +126.0 ps in capture, in the flow's timing on r67's
-  extraction (r72). None of 0d19739 has run through the top's layout; the top
+  extraction (r72). With 0d19739's shift SDC on the same layout, the
+  timing group reads shift setup at +200.8 ps at SS, and sdc and
+  exceptions pass (r74). The rest of 0d19739 has not run through the
+  top's layout; the top
   runs again from its floorplan once the partition has new views.
 - Stitching by location decides which APB-domain registers end the
   top's segments into the partitions' chains, and the sign-off's crossing
