@@ -20,7 +20,11 @@ electrical, size and mutants open. Its worst paths lost to clock skew on
 tree nets loaded by moved clock gates. The tree stage now gives those
 gates buffers of their own, and the ECO's repairs are on again (2821f0c).
 At global route, setup is -5.7 ps at SS, TNS -0.05 ns (r66; r62's stages:
--26.9 ps); that tree has not been routed yet. The top was routed on the r62
+-26.9 ps). Routed on that tree (r73), the partition has no router
+violations and setup -14.3 ps at SS after extraction, but its ECO's
+reroute, after 2,336 hold buffers crowded the west input gap, did not
+converge (2,725 violations after six passes) and was stopped; its final
+stages and views have not run. The top was routed on the r62
 partition views with its port-register clock taps and the paired M9 grid
 (r67). After its ECO it meets setup (+11.7 ps at SS) and hold (+9.5 ps at
 FF) in the flow's func timing. Its full sign-off run (r69) passes
@@ -28,8 +32,11 @@ routing, drc, lvs, gatesim, clocks, ir (1.36% against 1.8%) and mutants.
 It fails crossings on one entry's stale name, since corrected (r70), and
 two stale pending rows, since removed. It leaves open a shift-mode setup
 miss of 39.6 ps on rst_n, hold misses of about 1 ps at FF, 53 slew pins
-at SS, and levels, which waits for the partition. The open items are
-listed below.
+at SS, and levels, which waits for the partition. With the resets held
+in shift (0d19739), its timing group on the same layout meets shift
+setup (r74). The shift clock pins now stand above their partitions for
+the stagger (0d19739), not yet laid out. The open items are listed
+below.
 
 ![Routed top level after the ECO](runs/images/r67_tabor_pba_final.png)
 
