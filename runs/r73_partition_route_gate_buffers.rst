@@ -105,3 +105,14 @@ have no clock buffers of their own in the partition's tree stage, so
 they are clocked with the rest; either the input registers' clock or the
 hold margin (20 ps, against 15 ps in the tree stage) decides how many
 buffers the west gap takes. Neither was tried here.
+
+Stamps written again
+--------------------
+
+0d19739 then changed flow/cts_ports.tcl, an input of the partition's tree
+stage, which reads only port_tap_candidates from it (flow/cts_gates.tcl).
+The procedures that 0d19739 adds or changes run only where a level lists
+port_register_ports, and the partition lists none. The partition's cts,
+global-route and detailed-route stamps were therefore written again from
+the new inputs without rerunning those stages (the tree stage was not
+rerun to compare its output).
