@@ -734,3 +734,13 @@ the top).
      - n/a
      - n/a
      - slack and electrical open; sdc, constrained, exceptions, clocks pass
+   * - r75
+     - 2ff6909, on the r62 views
+     - tabor_pba, floorplan stage alone (scratch)
+     - floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scan_clk0 to 3 placed 1.10 to 4.46 um west of their partitions, above the channels

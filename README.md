@@ -236,7 +236,9 @@ when the hash of their inputs changes.
   The top's shift clock pins stood above the east strip, so scan_clk0
   crossed the die: on r69's timing its path reached partition 0's clock
   pin at 563.4 ps at SS through six wire buffers and the mux. 0d19739
-  puts each scan_clkp above its partition's clock mux; not yet laid out.
+  puts each scan_clkp above its partition's clock mux. The floorplan stage
+  alone placed the four pins 1.10 to 4.46 um west of their partitions
+  (r75); nothing after it has run.
 - Flat timing fails (r71 on the r67 top and r62 partition): setup
   -15.6 ps in func at SS, the partition's own worst, and -34.9 ps in shift
   on rst_n; hold -34.8 ps at FF from the top's scan_in ports into the
