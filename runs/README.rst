@@ -744,3 +744,13 @@ the top).
      - n/a
      - n/a
      - scan_clk0 to 3 placed 1.10 to 4.46 um west of their partitions, above the channels
+   * - r76
+     - 2ff6909, on the r62 views
+     - tabor_pba, grid to global route (scratch) and a shift-clock probe
+     - global route
+     - +11.6
+     - 0.0
+     - -37.6 (FF)
+     - 0
+     - n/a
+     - shift clocks reach the four partition clock pins within 6.2 ps at SS (139.0 to 133.1 ps early); port registers -3.0 to +46.2 ps of the all-register mean

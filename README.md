@@ -112,6 +112,7 @@ the commit it was built from.
 | Top after extraction, new partition floorplan's views | met at SS and FF | setup +11.7 ps at SS; hold +36.3 ps at SS and +9.5 ps at FF, in func; 208,137 um² of cells, 87% of the core | r67, 9cbee08 |
 | Top sign-off, new partition floorplan's views | SIGNOFF PASS | full run, SIGNOFF FAIL on crossings (an entry named the read data register, which this layout's stitching no longer uses; corrected, and `--only crossings` passes in r70) and on the clocks and ir pending rows, under which nothing failed (removed); 23 checks pass, among them routing, drc, lvs, gatesim, clocks, ir (1.36% against 1.8%), mutants and power (237.9 mW); slack open (setup in shift -39.6 ps at SS on rst_n into partition 0, hold -1.2 ps at FF on one scan path; func setup +45.1 ps), electrical open (53 slew pins at SS, worst 0.460 ns), levels open (not signed off) | r69 on r67, c94b9aa |
 | Top timing with the resets held in shift | met at SS and FF | `--only timing` on r67 with 0d19739's shift SDC: shift setup +200.8 ps at SS (r69: -39.6 ps on rst_n), func setup +45.1 ps; hold -1.0 to -1.2 ps at FF on one scan path and the 53, 25 and 13 slew pins unchanged; sdc, constrained, exceptions and clocks pass (slack and electrical open) | r74 on r67, 88f5a91 |
+| Top shift clocks at the partition pins, pins above the partitions | alike, for the 1 ns stagger | within 6.2 ps of each other at SS (133.1 to 139.0 ps early, 149.6 to 156.6 ps late) and 8.7 ps at FF, on global-route estimates; setup +11.6 ps at SS after repair, no overflow; port registers -3.0 to +46.2 ps of the all-register mean after the tree (not yet routed) | r76 (scratch, 2ff6909 on the r62 views) |
 | Top hold in the scan modes | met at SS and FF | met at SS and TT in sign-off; -11.2 ps at FF in shift and capture, on the same output-stage path as in func (r42: -191.7 ps at SS) | r48 on r44, e25a739 |
 | Top func setup after the scan modes' hold repair | met | a setup phase after each scan-mode hold round took func setup on global routes from -148.6 to +8.8 ps, with hold at FF +0.1 ps (shift) and +8.9 ps (capture) in the flow's timing; committed, not yet routed | r47 on r44's repair, 8df4070 |
 | Top IR drop, fed at the bumps | 1.8% (the top's share of 3%) | 2.99% (VDD) and 2.81% (VSS) on the r44 layout; the denser M8 and paired M9 of 8df4070 read 1.40% and 1.28% on the r40 layout with its grid rebuilt (not yet in a routed layout) | r48 on r44 (e25a739); r45 (grids of 8df4070, configuration of e25a739) |
@@ -238,7 +239,11 @@ when the hash of their inputs changes.
   pin at 563.4 ps at SS through six wire buffers and the mux. 0d19739
   puts each scan_clkp above its partition's clock mux. The floorplan stage
   alone placed the four pins 1.10 to 4.46 um west of their partitions
-  (r75); nothing after it has run.
+  (r75). Taken to global route on the r62 views, the shift clocks reach
+  the four partition clock pins within 6.2 ps of each other at SS (133.1
+  to 139.0 ps early, against 563.4 ps for partition 0 on r67), which with
+  r71's partition window would leave gaps of about 1,010 ps (r76, an
+  estimate; the stagger check needs the routed levels).
 - Flat timing fails (r71 on the r67 top and r62 partition): setup
   -15.6 ps in func at SS, the partition's own worst, and -34.9 ps in shift
   on rst_n; hold -34.8 ps at FF from the top's scan_in ports into the
