@@ -83,8 +83,8 @@ After pass 5 the violations were shorts (711), end-of-line keep-outs
 (1,078), spacing (430), end-of-line (239) and cut spacing (245), on M2 to
 M5. Passes 4 and 5 took 10 minutes each on about three of the eight
 threads. The run was stopped at the start of pass 6, after 1 h 55 min of
-routing passes (23, 31, 24, 17, 10 and 9 minutes), since at that rate it
-would not have ended for hours. The
+routing passes (23, 31, 24, 17, 10 and 9 minutes): at about 15% fewer violations
+a ten-minute pass, it would have needed hours more. The
 repaired, unrouted design (eco_slew.odb) is in the build; final, GDS and
 views did not run, and the build's views are still r62's.
 
