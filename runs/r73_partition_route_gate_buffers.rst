@@ -100,6 +100,12 @@ between the west SRAM pairs where the bus input pins stand, so the input
 ports' hold buffers gather there. Across the partition, 61 bins of 424 are
 at 70% or more.
 
+The repaired, unrouted placement (eco_slew.odb written to DEF in a scratch
+session and drawn by flow/image.py; macros hatched, cells in blue) shows
+the solid block of cells in the west gap between the SRAM pairs:
+
+.. image:: images/r73_pba_partition_eco_repaired.png
+
 Next: hold on the input ports costs the buffers there. The port registers
 have no clock buffers of their own in the partition's tree stage, so
 they are clocked with the rest; either the input registers' clock or the

@@ -49,3 +49,8 @@ The same run's other figures, in the flow's logs: the tree stage left the
 776.8 ps (-3.0 to +46.2 ps; sign-off allows 62.5 ps), with 8,860 hold
 buffers. Global route had no overflow; after its repair setup is +11.6 ps
 at SS, and hold -1.2 ps at SS and -37.6 ps at FF, which the ECO repairs.
+
+The scratch placement (place.def, drawn by flow/image.py with the r62
+partition LEF) keeps the top's cells in the strips and channels:
+
+.. image:: images/r76_tabor_pba_place.png
