@@ -123,7 +123,7 @@ $(eval $(call stage,tabor_pba,synth,flow/synth.tcl flow/asap7.tcl $(BUILD)/rtl_f
 $(eval $(call stage,tabor_pba,floorplan,flow/floorplan.tcl flow/tabor_pba_floorplan.tcl flow/tabor_pba.tcl \
   $(PLATFORM_INPUTS) $(TOP_FUNC_SDC) $(TOP)/synth.stamp $(PARTITION_VIEW_STAMP),\
   $(TOP)/floorplan.odb,$(call openroad_run,tabor_pba,floorplan)))
-$(eval $(call stage,tabor_pba,power_grid,flow/power_grid.tcl flow/tabor_pba.tcl $(PLATFORM_INPUTS) \
+$(eval $(call stage,tabor_pba,power_grid,flow/power_grid.tcl flow/bumps.tcl flow/tabor_pba.tcl $(PLATFORM_INPUTS) \
   $(TOP)/floorplan.stamp,$(TOP)/power_grid.odb,$(call openroad_run,tabor_pba,power_grid)))
 $(eval $(call stage,tabor_pba,place,flow/place.tcl flow/scan_swap.tcl flow/tabor_pba.tcl $(PLATFORM_INPUTS) \
   $(TOP_FUNC_SDC) $(TOP)/power_grid.stamp,$(TOP)/place.odb,$(call openroad_run,tabor_pba,place)))
