@@ -176,11 +176,15 @@ The upstream sets ``pair_first`` on the first beat of a job's pair stream and
 ``token_first`` on the first beat of its token stream, and clears them on every
 other beat. After ``START`` the block accepts and discards beats on each west
 port until it receives a beat with the marker set, which is then taken as the
-first beat of the job. Beats left over from an aborted job, or from before a
-core reset, are therefore discarded and cannot shift the new job's data.
+first beat of the job. Unmarked beats left over from an aborted job, or from
+before a core reset, are therefore discarded. A marked beat always starts the
+next job, so after an ``ABORT`` or a core reset the upstream must offer no
+marked beat of the old job, and must be reset to withdraw one that is still on
+offer. After an ``ABORT``, offer the next job's streams only once ``BUSY``
+reads 0.
 
 A marker set on any later beat of the same job is a stream error (see
-``ERROR_MARK``).
+``ERROR_MARK``) and stops the job as a token order error does.
 
 ``out_first`` is set on the first output beat of every job. A downstream unit
 that lost part of a vector, because of an abort or a reset, realigns on it.
@@ -192,8 +196,9 @@ Every token beat must carry the ``token_kind`` that the order above expects.
 A beat with another kind is accepted and discarded, ``STATUS.ERROR`` and
 ``STATUS.ERROR_KIND`` are set, and the job stops: from the next cycle both
 west ports hold ready low and no further output is produced, until software
-writes ``ABORT``. Output beats that were already produced before the error
-are still delivered.
+writes ``ABORT``. The output of queries whose inputs were all accepted before
+the error may still be delivered, and no other output follows. A beat with
+both faults sets ``ERROR_KIND`` and ``ERROR_MARK``.
 
 Output stream
 ~~~~~~~~~~~~~
@@ -207,24 +212,27 @@ bit for bit.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``PROJECTION_LANES`` = L, the pair port accepts one beat every 32/L
-cycles, so one pair element every 512/L cycles. With both west streams
-offered without gaps and ``out_ready`` high, the pair port does not stall
-after the job's first tile is loaded, and a query's first output beat leaves
-the east port at most 80 cycles after the last beat of its last pair element
-is accepted.
+With ``PROJECTION_LANES`` = L, the pair port accepts on average one beat
+every 32/L cycles, so one pair element every 512/L cycles. With both west
+streams offered without gaps and ``out_ready`` high, the pair port does not
+stall after the job's first tile is loaded, and a query's first output beat
+leaves the east port at most 80 cycles at L = 32 (97 at L = 16) after the
+last beat of its last pair element is accepted. For N = 16 at L = 32 the pair
+port waits about 256 cycles at each later block, since a block's token stream
+is the longer.
 
-The pair port waits at the start of each job until Q, G, K and V of the first
-tile are in. The token port accepts ahead of the pair port whenever a buffer is
-free: K and V of the next tile while the current tile runs, and Q and G of the
-next block while the current block runs.
+The pair port takes up to 17 beats into its buffer and then waits at the start
+of each job until Q, G, K and V of the first tile are in. The token port
+accepts ahead of the pair port whenever a buffer is free: K and V of the next
+tile while the current tile runs, and Q and G of the next block while the
+current block runs.
 
 Back-pressure
 ~~~~~~~~~~~~~
 
 ``out_ready`` may be low for any number of cycles. The block holds up to 32
-output beats. When they cannot drain, the partitions stop at the end of the
-next query row, and the pair port then stalls. No data is lost or reordered.
+output beats. When they cannot drain, at most two finished queries wait in
+the partitions, and the pair port then stalls. No data is lost or reordered.
 Back-pressure on either west port (valid low) delays the job and nothing else.
 
 APB registers
@@ -246,7 +254,8 @@ reset, so every access takes two ``pclk`` cycles.
      - ``CONTROL``
      - RW
      - bit 0 ``START`` (write 1, reads 0); bit 1 ``ABORT`` (write 1, reads
-       0); bits 5:4 ``LAYER``, the weight layer of the next job
+       0); bits 5:4 ``LAYER``, the weight layer of the next job. A ``START``
+       write's own ``LAYER`` is the job's layer.
    * - 0x004
      - ``TOKEN_COUNT``
      - RW
@@ -264,10 +273,11 @@ reset, so every access takes two ``pclk`` cycles.
    * - 0x010 to 0x02C
      - ``WEIGHT_DATA0`` to ``WEIGHT_DATA7``
      - RW
-     - bytes 4k to 4k+3 of the 32-byte weight word, in ``WEIGHT_DATAk``
+     - bytes 4k to 4k+3 of the 32-byte weight word, in ``WEIGHT_DATAk``,
+       byte 4k+j in bits 8j+7:8j
    * - 0x030
      - ``WEIGHT_COMMIT``
-     - WO
+     - WO, reads 0
      - any write sends the weight word to the partition
 
 Unused bits read 0 and ignore writes. All registers reset to 0 on
@@ -282,7 +292,8 @@ from 0 to 7. Software loads 4 partitions x 4 layers x 16 words for a full set,
 each by writing ``WEIGHT_ADDR`` and the eight ``WEIGHT_DATA`` registers and
 then ``WEIGHT_COMMIT``. ``STATUS.WEIGHT_PENDING`` is 1 from the commit until
 the word is written, which takes under 20 ``clk`` cycles after the request
-reaches the core.
+reaches the core. ``WEIGHT_PENDING`` reads 0 at most 16 ``pclk`` periods
+after the ``WEIGHT_COMMIT`` write.
 
 Status
 ~~~~~~
@@ -292,8 +303,10 @@ its last output beat, or until an abort has returned the core to idle. It is
 also 1 while a job is stopped by an error. ``DONE`` is set when a job
 delivers its last output beat and cleared by ``START``, ``ABORT`` and a core
 reset. ``ERROR``, ``ERROR_KIND`` and ``ERROR_MARK`` are set by a stream error
-and cleared by ``START``, ``ABORT`` and a core reset. ``CORE_RESET`` is 1
-while the core is in reset, seen through a two-stage synchronizer.
+and cleared by ``START``, ``ABORT`` and a core reset. ``START`` and
+``ABORT`` clear ``DONE`` and the error bits from the accepted write on.
+``CORE_RESET`` is 1 while the core is in reset, seen through a two-stage
+synchronizer.
 
 Accesses that are refused
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,7 +319,8 @@ A refused access ends with ``pslverr`` high and changes nothing.
    * - Access
      - Refused when
    * - write ``CONTROL`` with ``START`` = 1 and ``ABORT`` = 0
-     - ``BUSY``, ``CORE_RESET``, or ``N`` not a multiple of 16 from 16 to 4096
+     - ``BUSY``, ``CORE_RESET``, ``WEIGHT_PENDING``, or ``N`` not a multiple
+       of 16 from 16 to 4096
    * - write ``CONTROL`` with ``ABORT`` = 0 that changes ``LAYER``
      - ``BUSY`` or ``CORE_RESET``
    * - write ``WEIGHT_ADDR``, ``WEIGHT_DATAk`` or ``WEIGHT_COMMIT``
@@ -329,8 +343,10 @@ The following cases have a fixed outcome.
    * - write ``CONTROL`` with ``ABORT`` = 1
      - Never refused. ``START`` and ``LAYER`` of the same write are ignored.
        If the core is busy it returns to idle and ``BUSY`` clears within 40
-       ``clk`` cycles after the request reaches the core. If the core is idle
-       nothing happens. During a core reset the write has no effect.
+       ``clk`` cycles after the request reaches the core, and reads 0 at
+       most 16 ``pclk`` periods after the ``ABORT`` write. If the core is
+       idle, only ``DONE`` is cleared. During a core reset the write has no
+       effect.
    * - ``START`` while a previous ``START`` is still in flight to the core
      - Refused, because ``BUSY`` reads 1 from the accepted ``START`` on.
    * - write ``TOKEN_COUNT`` or ``LAYER`` (when idle) during a job
