@@ -162,7 +162,8 @@ and the out_ready paths reach the output FIFO instead (r53).
 Power grid
 ----------
 
-Bumps on a 50 um pitch over the whole block feed M9 and M8 straps. The top
+One array of bumps on a 50 um pitch covers the whole block, with VDD and VSS
+alternating along every row and column, and feeds M9 and M8 straps. The top
 steps down through M7 and M6 straps to the partitions' M5 supply pins and to
 its own rows. The partition's own grid is M1 rails and M5 straps, with the
 SRAMs joined on M4 and M5.
@@ -174,8 +175,8 @@ SRAMs joined on M4 and M5.
      - Straps at the top
      - Pitch of each net
    * - M9
-     - pairs of 2.0 um straps, 7 um apart
-     - 50 um, one pair under each column of bumps
+     - bands of four 2.0 um straps, VDD and VSS in turn, 2.5 um apart
+     - 50 um, one band under each column of bumps
    * - M8
      - 2.0 um
      - 6.25 um
@@ -190,8 +191,10 @@ SRAMs joined on M4 and M5.
      - 2.976 um
 
 M8 and M9 carry no signals, and the deck allows their straps 2 um at most.
-M7 and M6 stay sparse, since the buses cross the partitions on them. Each
-bump has a 16 um pad over the M9 pair of its net. The power grid stage
+M7 and M6 stay sparse, since the buses cross the partitions on them. The
+array has 16 columns and 6 rows, centred on the die, so 48 bumps of each
+net. Each bump has a 16 um pad over its column's band and feeds the two M9
+straps of its net there. The power grid stage
 lists the bumps (``build/tabor_pba/bumps.txt``), and ``make bump-sources``
 writes them into the top's sign-off configuration as five feed points
 along each M9 strap under the pad, so the drop that sign-off reports

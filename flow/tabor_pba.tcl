@@ -83,12 +83,13 @@ foreach partition {0 1 2 3} {
 }
 set pin_spacing_tracks 2
 
-# Power grid from the bumps: M9 in pairs of straps on the 50 um bump pitch,
-# M8 at an eighth of it, M7 and M6 sparse to leave their tracks for the
-# buses, M5 in the strips and channels. The deck allows M8 and M9 straps of
-# 2 um at most. Fed at the bumps, the stock single M9 and M8 straps dropped
-# 2.99% at the partitions' supply pins against the top's 1.8% (run r45); the
-# pairs on M9 and the dense M8 dropped 1.40%.
+# Power grid from the bumps: M9 in bands of four straps, VDD and VSS in
+# turn, one band under each column of bumps on the 50 um pitch, M8 at an
+# eighth of it, M7 and M6 sparse to leave their tracks for the buses, M5 in
+# the strips and channels. The deck allows M8 and M9 straps of 2 um at most.
+# Fed at the bumps, the stock single M9 and M8 straps dropped 2.99% at the
+# partitions' supply pins against the top's 1.8% (run r45); pairs of M9
+# straps under each net's own bump columns and the dense M8 dropped 1.40%.
 set grid_pin_layers {M9}
 set rail_width 0.018
 set grid_straps {
@@ -96,8 +97,8 @@ set grid_straps {
   M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
   M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
   M8 {width 2.0 spacing 1.125 pitch 6.25 offset 10.0}
-  M9 {width 2.0 spacing 23.0 pitch 50.0 offset 7.0}
-  M9 {width 2.0 spacing 23.0 pitch 50.0 offset 14.0}
+  M9 {width 2.0 spacing 2.5 pitch 50.0 offset 3.85}
+  M9 {width 2.0 spacing 2.5 pitch 50.0 offset 12.85}
 }
 set grid_connects {
   {M1 M2}
@@ -112,8 +113,8 @@ set macro_grids {
   partition {cells {pba_partition} connect {M5 M6}}
 }
 
-# Bumps on the 50 um pitch, each with a 16 um pad over the straps where a
-# net's M9 and M8 cross
+# Bumps on one 50 um array, VDD and VSS alternating in both directions, each
+# with a 16 um pad over its net's straps in an M9 band
 set bump_layers {M9 M8}
 set bump_pitch 50.0
 set bump_size 16.0
