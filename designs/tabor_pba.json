@@ -87,7 +87,9 @@
       "+test=registers",
       "+test=abort +seed=1",
       "+test=nan_then_clean",
-      "+test=edges"
+      "+test=edges",
+      "+test=commit_reset",
+      "+test=status_end"
     ]
   },
   "spec": "doc/plan.rst",

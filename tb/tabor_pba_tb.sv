@@ -121,6 +121,9 @@ module tabor_pba_tb;
   real         core_period = 1.25;
   real         sample_delay = 0.3125;
   real         apb_offset = 3.37;
+  real         apb_period = APB_PERIOD;
+  real         apb_stretch = 0.0;
+  real         clk_rise = 0.0;
   bit          clocks_running = 1'b0;
   bit          checks_armed = 1'b0;
   bit          finished = 1'b0;
@@ -186,6 +189,8 @@ module tabor_pba_tb;
   int          out_total = 0;
   int          out_count = 0;
   int          out_mismatches = 0;
+  int          out_mismatch_limit = 64;
+  int          out_partition_mismatches [4] = '{default: 0};
   string       out_first_mismatch = "";
   int          out_ready_mode = 0;
   int          out_segment = 0;
@@ -290,6 +295,7 @@ module tabor_pba_tb;
   // clocks, watchdog and reset tracking
 
   always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge clk) clk_rise = $realtime;
 
   // pick a pclk start that keeps every pclk edge away from the clk edges
   function automatic real pick_apb_offset(input bit moved);
@@ -307,6 +313,8 @@ module tabor_pba_tb;
   function automatic real watchdog_ns(input string name);
     if (name == "edges") return 140_000.0;
     if (name == "abort" || name == "stalls" || name == "apb_reset") return 100_000.0;
+    if (name == "commit_reset") return 170_000.0;
+    if (name == "status_end") return 200_000.0;
     if (name == "workload" || name == "both_resets" || name == "nan_then_clean") return 90_000.0;
     return 70_000.0;
   endfunction
@@ -351,7 +359,7 @@ module tabor_pba_tb;
     wait (clocks_running);
     forever begin
       @(negedge pclk);
-      #(APB_PERIOD / 4.0);
+      #(apb_period / 4.0);
       if (checks_armed && apb_in_reset && pready !== 1'b0)
         fail($sformatf("pready %b at %0.1f ns while the APB side is in reset", pready, $realtime));
 
@@ -383,13 +391,13 @@ module tabor_pba_tb;
         @(negedge pclk);
         penable = 1'b1;
         apb_wait = 0;
-        #(APB_PERIOD / 4.0);
+        #(apb_period / 4.0);
         while (pready !== 1'b1) begin
           apb_wait++;
           if (apb_wait > 64)
             fail($sformatf("APB access to %s never completed", register_name(paddr)));
           @(negedge pclk);
-          #(APB_PERIOD / 4.0);
+          #(apb_period / 4.0);
         end
         apb_response_data = prdata;
         apb_response_error = pslverr === 1'b1;
@@ -642,13 +650,17 @@ module tabor_pba_tb;
     expected = expected_words[out_count];
     first = out_count == 0;
     if (out_data !== expected || out_first !== first) begin
+      for (int lane = 0; lane < 4; lane++)
+        if (out_data[16 * lane +: 16] !== expected[16 * lane +: 16])
+          out_partition_mismatches[(4 * (out_count % 96) + lane) / 96]++;
       text = $sformatf("cycle %0d, beat %0d (query %0d, dimensions %0d to %0d): expected %h first %b, got %h first %b",
                        cycle + 1, out_count, out_count / 96, 4 * (out_count % 96), 4 * (out_count % 96) + 3,
                        expected, first, out_data, out_first);
       out_mismatches++;
       if (out_mismatches == 1) out_first_mismatch = text;
       if (out_mismatches <= 8) $display("tb mismatch at %s", text);
-      if (out_mismatches >= 64) fail($sformatf("64 output beats differ, the first at %s", out_first_mismatch));
+      if (out_mismatches >= out_mismatch_limit)
+        fail($sformatf("%0d output beats differ, the first at %s", out_mismatches, out_first_mismatch));
     end
     out_accept_cycle[out_count] = cycle + 1;
     out_count++;
@@ -765,6 +777,7 @@ module tabor_pba_tb;
     out_count = 0;
     out_total = case_output_beats;
     out_mismatches = 0;
+    for (int partition = 0; partition < 4; partition++) out_partition_mismatches[partition] = 0;
     out_first_mismatch = "";
     out_expecting = 1'b1;
   endtask
@@ -782,7 +795,8 @@ module tabor_pba_tb;
     note($sformatf("%s started (case %s, %0d junk beats ahead of the markers)", label, case_name, junk));
   endtask
 
-  task automatic finish_job(input string label);
+  // With keep_going set, differing output beats are left in out_mismatches for the caller.
+  task automatic finish_job(input string label, input bit keep_going = 1'b0);
     longint quiet_since;
     int activity;
     quiet_since = cycle;
@@ -799,7 +813,7 @@ module tabor_pba_tb;
                        label, pair_accepted, pair_total, token_accepted, token_total, out_count, out_total));
       end
     end
-    if (out_mismatches > 0)
+    if (out_mismatches > 0 && !keep_going)
       fail($sformatf("%s: %0d of %0d output beats differ, the first at %s", label, out_mismatches, out_total, out_first_mismatch));
     if (pair_accepted != pair_total || token_accepted != token_total)
       fail($sformatf("%s ended with %0d of %0d pair and %0d of %0d token beats taken", label, pair_accepted, pair_total,
@@ -812,7 +826,8 @@ module tabor_pba_tb;
     wait_cycles(32);
     out_expecting = 1'b0;
     stop_streams();
-    note($sformatf("%s done, %0d output beats match", label, out_total));
+    if (out_mismatches > 0) note($sformatf("%s done, %0d of %0d output beats differ", label, out_mismatches, out_total));
+    else note($sformatf("%s done, %0d output beats match", label, out_total));
   endtask
 
   task automatic abort_job(input string label);
@@ -1427,6 +1442,184 @@ module tabor_pba_tb;
     finish_job("job on edge values with the heads rotated");
   endtask
 
+  // write and commit one weight word
+  task automatic commit_word(input logic [7:0] address, input logic [255:0] word);
+    apb_write(WEIGHT_ADDR, {24'b0, address});
+    for (int k = 0; k < 8; k++) apb_write(WEIGHT_DATA0 + 12'(4 * k), word[32 * k +: 32]);
+    apb_write(WEIGHT_COMMIT, 32'h1);
+    wait_status(32'h1 << WEIGHT_PENDING, 0, 16, $sformatf("commit to weight address %h", address));
+  endtask
+
+  // Commit a word on the pclk edge at which the APB side enters reset. The low phase of pclk ahead of the
+  // write is stretched once, so that this edge falls phase_ps after a clk edge.
+  task automatic cut_commit(input int index, input logic [7:0] address, input logic [255:0] word, input int phase_ps);
+    longint core_ps;
+    longint edge_ps;
+    real commit_edge;
+    real measured;
+
+    // load the word
+    apb_write(WEIGHT_ADDR, {24'b0, address});
+    for (int k = 0; k < 8; k++) apb_write(WEIGHT_DATA0 + 12'(4 * k), word[32 * k +: 32]);
+
+    // place the commit edge three pclk periods after this one
+    @(posedge pclk);
+    core_ps = longint'(core_period * 1000.0);
+    edge_ps = longint'(($realtime - clk_rise) * 1000.0) + 3 * longint'(apb_period * 1000.0);
+    apb_stretch = real'(((longint'(phase_ps) - edge_ps) % core_ps + core_ps) % core_ps) / 1000.0;
+
+    // let presetn fall in the commit's setup phase
+    @(posedge pclk);
+    #(2.0);
+    fork
+      begin
+        apb_write(WEIGHT_COMMIT, 32'h1);
+        @(posedge pclk);
+        commit_edge = $realtime;
+        measured = commit_edge - clk_rise;
+        #(apb_period / 4.0);
+        if (!apb_in_reset)
+          fail($sformatf("commit %0d: the APB side is not in reset after the edge at %0.3f ns", index, commit_edge));
+        if (measured * 1000.0 < phase_ps - 1 || measured * 1000.0 > phase_ps + 1)
+          fail($sformatf("commit %0d: edge placed %0.3f ns after a clk edge, wanted %0d ps", index, measured, phase_ps));
+        note($sformatf("commit %0d to address %h completes at %0.3f ns, %0d ps after a clk edge, as the APB side enters reset",
+                       index, address, commit_edge, phase_ps));
+      end
+      pulse_resets(1'b0, 1'b1);
+    join
+
+    // recover and check that the commit is over
+    clear_shadow();
+    recover_from_resets(1'b0, 1'b1);
+    wait_status(32'h1 << WEIGHT_PENDING, 0, 8, $sformatf("commit %0d cut by the APB reset", index));
+    if (last_status != 0) fail($sformatf("commit %0d: STATUS %s after the APB reset", index, status_text(last_status)));
+    check_registers();
+  endtask
+
+  task automatic test_commit_reset();
+    string names [4] = '{"nan", "workload", "small", "clean"};
+    logic [255:0] layer_words [4][64];
+    int inside_layer;
+    int outside_layer;
+    int layer;
+    int partition;
+    int word;
+    int phase_ps;
+    logic [7:0] addresses [16];
+    logic [255:0] words [16];
+    int phases [16];
+    string wrong;
+    string parts;
+
+    // load every layer from the case that uses it
+    foreach (names[k]) begin
+      use_case(names[k]);
+      load_weights();
+      for (int index = 0; index < 64; index++) layer_words[case_layer][index] = weight_words[index];
+      if (names[k] == "small") inside_layer = case_layer;
+      if (names[k] == "clean") outside_layer = case_layer;
+    end
+
+    // aim the even commits at the small case's layer within 100 ps after a clk edge, the odd ones elsewhere
+    for (int index = 0; index < 16; index++) begin
+      partition = (index / 2) % 4;
+      if (index % 2 == 0) begin
+        layer = inside_layer;
+        word = (3 + 5 * (index / 2)) % 16;
+        phase_ps = 7 + 12 * (index / 2);
+      end else begin
+        layer = outside_layer;
+        word = (4 + 7 * (index / 2)) % 16;
+        phase_ps = 163 + 140 * (index / 2);
+      end
+      addresses[index] = {2'(partition), 2'(layer), 4'(word)};
+      words[index] = layer_words[layer][16 * partition + word];
+      phases[index] = phase_ps;
+    end
+
+    // overwrite every target with its inverted word
+    note("inverting the 16 words that the cut commits will write");
+    foreach (addresses[index]) commit_word(addresses[index], ~words[index]);
+
+    // commit each word as the APB side enters reset
+    note("16 commits cut by the APB reset");
+    foreach (addresses[index]) cut_commit(index, addresses[index], words[index], phases[index]);
+
+    // run a job on every layer
+    out_mismatch_limit = OUTPUT_CAPACITY;
+    wrong = "";
+    foreach (names[k]) begin
+      use_case(names[k]);
+      start_job(1, $sformatf("job on layer %0d", case_layer));
+      finish_job($sformatf("job on layer %0d", case_layer), 1'b1);
+      if (out_mismatches > 0) begin
+        parts = "";
+        for (int index = 0; index < 4; index++)
+          if (out_partition_mismatches[index] > 0) parts = {parts, $sformatf(" %0d", index)};
+        if (parts.len() > 2) parts = {"s", parts};
+        if (wrong != "") wrong = {wrong, ", "};
+        wrong = {wrong, $sformatf("layer %0d (case %s) %0d of %0d output beats wrong in partition%s", case_layer,
+                                  case_name, out_mismatches, out_total, parts)};
+      end
+    end
+    if (wrong != "") fail({"weights wrong after the commits cut by the APB reset: ", wrong});
+  endtask
+
+  // Read STATUS back to back until DONE has been read three times. Every read must show BUSY alone up to the
+  // first DONE, and DONE alone from there.
+  task automatic watch_job_end(input int slot, inout string wrong);
+    int reads;
+    int done_reads;
+    reads = 0;
+    done_reads = 0;
+    while (done_reads < 3) begin
+      read_status();
+      reads++;
+      if (last_status == 32'h2) begin
+        done_reads++;
+      end else if (last_status != 32'h1 || done_reads > 0) begin
+        note($sformatf("job %0d: STATUS read %0d gives %s", slot, reads, status_text(last_status)));
+        if (wrong != "") wrong = {wrong, ", "};
+        wrong = {wrong, $sformatf("%h at read %0d of job %0d (beat released %0d clk cycles after the first read's setup phase ends)",
+                                  last_status[9:0], reads, slot, slot)};
+        return;
+      end
+      if (reads > 40) fail($sformatf("job %0d: DONE not read within 40 reads, STATUS %s", slot, status_text(last_status)));
+    end
+    note($sformatf("job %0d: BUSY alone in %0d reads, then DONE alone", slot, reads - 3));
+  endtask
+
+  // The reads are two pclk periods apart, so the release is swept over both periods (16 clk cycles) of one read.
+  task automatic test_status_end();
+    string label;
+    string wrong;
+    use_case("small");
+    load_weights();
+    wrong = "";
+    for (int slot = 0; slot < 16; slot++) begin
+      label = $sformatf("job %0d", slot);
+      start_job(1, label);
+
+      // hold the last output beat
+      wait (out_count >= out_total - 1);
+      out_ready_mode = 3;
+      wait (out_held);
+
+      // read STATUS back to back and release the beat slot clk cycles after the first read's setup phase
+      @(posedge pclk);
+      fork
+        watch_job_end(slot, wrong);
+        begin
+          @(posedge pclk);
+          repeat (slot) @(posedge clk);
+          out_ready_mode = 0;
+        end
+      join
+      finish_job(label);
+    end
+    if (wrong != "") fail({"STATUS shows neither or both of BUSY and DONE at a job end: ", wrong});
+  endtask
+
   // run
 
   initial begin : main
@@ -1439,16 +1632,25 @@ module tabor_pba_tb;
     pair_random = seed_state(seed, 2);
     token_random = seed_state(seed, 3);
     out_random = seed_state(seed, 4);
+    // Run pclk 1% fast in commit_reset. The 100 ps it gains per period stands in for the delay on the path of the
+    // commit request, which zero-delay simulation does not have.
+    if (test_name == "commit_reset") apb_period = 9.9;
     apb_offset = pick_apb_offset(test_name == "core_reset" || test_name == "apb_reset" || test_name == "both_resets");
-    $display("tb test %s, seed %0d, clk period %0.3f ns, pclk period 10 ns from %0.3f ns", test_name, seed, core_period,
-             apb_offset);
+    $display("tb test %s, seed %0d, clk period %0.3f ns, pclk period %0.2f ns from %0.3f ns", test_name, seed,
+             core_period, apb_period, apb_offset);
 
     // start the clocks and the watchdog
     fork
       forever #(core_period / 2.0) clk = ~clk;
       begin
         #(apb_offset);
-        forever #(APB_PERIOD / 2.0) pclk = ~pclk;
+        forever begin
+          pclk = 1'b1;
+          #(apb_period / 2.0);
+          pclk = 1'b0;
+          #(apb_period / 2.0 + apb_stretch);
+          apb_stretch = 0.0;
+        end
       end
       begin
         #(watchdog_ns(test_name));
@@ -1469,6 +1671,8 @@ module tabor_pba_tb;
       "abort": test_abort();
       "nan_then_clean": test_nan_then_clean();
       "edges": test_edges();
+      "commit_reset": test_commit_reset();
+      "status_end": test_status_end();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
