@@ -163,9 +163,15 @@ added cases S1 to S4. Each row gives the failing case, its severity, the fix
      - serious
      - Each reset is synchronized on assertion and release. Every register
        and clock gate takes its reset from the synchronizer's last flop, and
-       the minimum reset length covers it.
+       the minimum reset length covers it. The core copies the weight word
+       and address when its synchronizer sees the commit and sends the beats
+       from the copy, so an APB reset that clears the APB side's registers
+       one ``pclk`` period after the request leaves cannot reach the write.
      - ``test=both_resets`` (the reset stepped through every cycle of a
-       crossing) and ``test=apb_reset``; sign-off crossings.
+       crossing), ``test=apb_reset`` and ``test=commit_reset`` (an APB reset
+       on the edge that completes each of 16 commits, 8 of them within
+       100 ps after a ``clk`` edge, with ``pclk`` at 9.9 ns); sign-off
+       crossings.
    * - S4
      - A ``TOKEN_COUNT`` write, or ``presetn`` alone, during a job changes the
        N that the sequencer reads, and the job stops with a token error.

@@ -305,8 +305,9 @@ delivers its last output beat and cleared by ``START``, ``ABORT`` and a core
 reset. ``ERROR``, ``ERROR_KIND`` and ``ERROR_MARK`` are set by a stream error
 and cleared by ``START``, ``ABORT`` and a core reset. ``START`` and
 ``ABORT`` clear ``DONE`` and the error bits from the accepted write on.
-``CORE_RESET`` is 1 while the core is in reset, seen through a two-stage
-synchronizer.
+``BUSY`` falls and ``DONE`` rises at the same read, so no read at a job's end
+shows both or neither. ``CORE_RESET`` is 1 while the core is in reset, seen
+through a two-stage synchronizer.
 
 Accesses that are refused
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -442,10 +442,15 @@ The APB registers are in the ``pclk`` domain. ``START``, ``ABORT`` and
 ``WEIGHT_COMMIT`` each cross to the core as a four-phase request and
 acknowledge through two-stage synchronizers. A ``START`` copies N and the
 layer into registers that stay unchanged until the core acknowledges, and the
-core copies them again into its own registers, which the job uses. The weight
-word and address are held while ``WEIGHT_PENDING`` is 1, and the core reads
-them only after its synchronizer has seen the request. Status flows back as
-levels through two-stage synchronizers.
+core copies them again into its own registers, which the job uses. The core
+likewise copies the weight word and address into its own registers in the
+cycle after its synchronizer sees the commit, and sends the four beats from
+that copy. The APB side holds them until then, because an APB reset clears
+them one ``pclk`` period after the request leaves at the earliest. Status
+flows back as levels through two-stage synchronizers. The core sends an
+active level (a job runs or has ended with ``DONE``) and ``DONE``, of which
+only ``DONE`` changes at a job's end, and the APB side forms ``BUSY`` and
+``DONE`` from both, so a read never shows both or neither.
 
 Clocks, resets and modes
 ------------------------

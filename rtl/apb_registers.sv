@@ -20,7 +20,7 @@ module apb_registers (
   output logic [1:0]   start_layer,
   output logic [7:0]   weight_address,
   output logic [255:0] weight_word,
-  input  logic         core_busy,
+  input  logic         core_active,
   input  logic         core_done,
   input  logic         core_error_kind,
   input  logic         core_error_mark
@@ -47,7 +47,8 @@ module apb_registers (
   logic        commit_taken;
   logic        commit_acknowledge;
   logic        core_reset_seen;
-  logic        busy_seen;
+  logic        active_seen;
+  logic        ended_seen;
   logic        done_seen;
   logic        error_kind_seen;
   logic        error_mark_seen;
@@ -109,9 +110,9 @@ module apb_registers (
   synchronizer #(.WIDTH(8)) u_status_synchronizer (
     .clk(apb_clk),
     .reset(1'b0),
-    .data_in({reset, core_busy, core_done, core_error_kind, core_error_mark,
+    .data_in({reset, core_active, core_done, core_error_kind, core_error_mark,
               commit_acknowledge, abort_acknowledge, start_acknowledge}),
-    .data_out({core_reset_seen, busy_seen, done_seen, error_kind_seen, error_mark_seen,
+    .data_out({core_reset_seen, active_seen, done_seen, error_kind_seen, error_mark_seen,
                commit_returned, abort_returned, start_returned})
   );
 
@@ -120,9 +121,14 @@ module apb_registers (
   assign start_in_flight = start_pending || start_busy;
   assign abort_in_flight = abort_pending || abort_busy;
 
+  // The core's active and done levels change one at a time around a job's
+  // end, so BUSY and DONE come from one view of them and never read 1 or 0
+  // together there.
+  assign ended_seen = active_seen && done_seen;
+
   // hide stale status while a start or abort is on its way
   assign status_hidden = core_reset_seen || start_in_flight || abort_in_flight;
-  assign status_busy = !core_reset_seen && (start_in_flight || busy_seen);
+  assign status_busy = !core_reset_seen && (start_in_flight || (active_seen && !done_seen));
   assign weight_pending = !core_reset_seen && (commit_token || commit_returned);
 
   assign status = {error_mark_seen && !status_hidden,
@@ -131,7 +137,7 @@ module apb_registers (
                    weight_pending,
                    core_reset_seen,
                    (error_kind_seen || error_mark_seen) && !status_hidden,
-                   done_seen && !status_hidden,
+                   ended_seen && !status_hidden,
                    status_busy};
 
   // decode the access

@@ -21,7 +21,7 @@ module job_control
   output logic         stopped,
   output logic [12:0]  job_count,
   output logic [1:0]   job_layer,
-  output logic         busy,
+  output logic         active,
   output logic         done,
   output logic         error_kind,
   output logic         error_mark,
@@ -38,6 +38,7 @@ module job_control
   localparam int COMMIT_CYCLES = 16;
 
   logic        idle;
+  logic        busy;
   logic        start;
   logic        starting;
   logic        abort;
@@ -48,6 +49,8 @@ module job_control
   logic [12:0] queries_left;
   logic [12:0] grants_left;
   logic [1:0]  weight_beat;
+  logic [7:0]  commit_address;
+  logic [255:0] commit_word;
 
   assign idle = !run && !starting && abort_count == '0 && commit_count == '0;
   assign start = start_request && idle;
@@ -102,6 +105,17 @@ module job_control
           busy <= 1'b0;
         end
       end
+    end
+  end
+
+  // Active is 1 while a job runs or has ended with done, and lags both by a
+  // cycle. At a job's end only done changes, so the APB side's synchronizer
+  // never sees busy and done change on one edge.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      active <= 1'b0;
+    end else begin
+      active <= busy || done;
     end
   end
 
@@ -167,11 +181,21 @@ module job_control
     end
   end
 
+  // Copy the word and address when the request arrives. An APB reset may
+  // clear the APB side's registers one pclk period after the commit leaves,
+  // before the four beats below have gone out.
+  always_ff @(posedge clk) begin
+    if (commit_request) begin
+      commit_address <= weight_address;
+      commit_word <= weight_word;
+    end
+  end
+
   // drive weight beats on the token lane
   assign weight_valid = commit_count != '0 && commit_count <= 5'd4;
   assign weight_beat = commit_count[1:0] - 2'd1;
-  assign weight_data = weight_word[64 * weight_beat +: 64];
-  assign weight_tag = {weight_address[5:4], weight_address[3:0], weight_beat, 1'b0, weight_address[7:6], LANE_WEIGHT};
+  assign weight_data = commit_word[64 * weight_beat +: 64];
+  assign weight_tag = {commit_address[5:4], commit_address[3:0], weight_beat, 1'b0, commit_address[7:6], LANE_WEIGHT};
 
   // Checks begin once the reset has acted: from power-up the registers hold
   // any value until the synchronized reset reaches them. Simulation only:

@@ -54,7 +54,7 @@ module tabor_pba (
   logic [1:0]   start_layer;
   logic [7:0]   weight_address;
   logic [255:0] weight_word;
-  logic         core_busy;
+  logic         core_active;
   logic         core_done;
   logic         core_error_kind;
   logic         core_error_mark;
@@ -174,7 +174,7 @@ module tabor_pba (
     .start_layer(start_layer),
     .weight_address(weight_address),
     .weight_word(weight_word),
-    .core_busy(core_busy),
+    .core_active(core_active),
     .core_done(core_done),
     .core_error_kind(core_error_kind),
     .core_error_mark(core_error_mark)
@@ -203,7 +203,7 @@ module tabor_pba (
     .stopped(stopped),
     .job_count(job_count),
     .job_layer(job_layer),
-    .busy(core_busy),
+    .active(core_active),
     .done(core_done),
     .error_kind(core_error_kind),
     .error_mark(core_error_mark),

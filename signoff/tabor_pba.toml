@@ -62,7 +62,7 @@ lib = { slow = "build/pba_partition/$partition_slow_lib", typical = "build/pba_p
 # clock-domain crossings (plan, APB registers and crossings; clocks, resets and modes)
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_busy", "core_done", "core_error_kind", "core_error_mark", "u_apb_registers.abort_acknowledge", "u_apb_registers.abort_token", "u_apb_registers.commit_acknowledge", "u_apb_registers.commit_token", "u_apb_registers.start_acknowledge", "u_apb_registers.start_token"]
+from = ["core_active", "core_done", "core_error_kind", "core_error_mark", "u_apb_registers.abort_acknowledge", "u_apb_registers.abort_token", "u_apb_registers.commit_acknowledge", "u_apb_registers.commit_token", "u_apb_registers.start_acknowledge", "u_apb_registers.start_token"]
 reason = "four-phase request and acknowledge of START, ABORT and WEIGHT_COMMIT, and the status levels, each through a two-stage synchronizer"
 
 [[crossing]]
@@ -97,7 +97,7 @@ reason = "scan path from the APB domain's registers that stitching by location e
 [[crossing]]
 scheme = "qualified"
 from = ["start_layer", "start_count", "u_apb_registers.weight_address", "u_apb_registers.weight_word"]
-reason = "held in the APB domain until the core acknowledges, and copied by the core only after its synchronizer has seen the request"
+reason = "copied by the core in the cycle after its synchronizer has seen the request; the APB side holds N and the layer until the core acknowledges, and the weight word and address from the commit until an APB reset clears them, at least one pclk period after the request leaves, which is after the copy"
 
 # scan
 [[inserted]]
