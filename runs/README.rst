@@ -794,3 +794,23 @@ the top).
      - 0
      - 0 after 7 passes
      - shift domains' gaps about 1,135 ps at SS and 1,171 ps at FF (estimate); port registers -17.7 to +71.8 ps of the mean after the tree
+   * - r81
+     - 55c9176 grid (scratch placements; the old grid from 238e2d5)
+     - tabor_pba on the placed partition's abstract, two bump arrays
+     - placement
+     - +23.2 (new grid and RTL)
+     - 0.0
+     - n/a
+     - n/a
+     - n/a
+     - one 50 um array, 96 bumps: static drop 1.49% VDD, 1.56% VSS in a scratch estimate (old arrays, 186 bumps: 1.81%, 1.22%)
+   * - r83
+     - 4aa8153
+     - tabor_pba, ``signoff run --only lock,design,bench,coverage,mutants``
+     - function
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 of 11 bench runs pass; lines 99.7%, branches 99.3%; mutants 27/30 and 17/20 control

@@ -12,29 +12,24 @@ accumulate in FP32, and bias and output are BF16. The block is a top level
 The design is **not signed off**. The RTL, testbench and both levels are
 at full size. The partition (rebuilt for the RTL of ed0b898, r54; middle
 SRAM column facing west, r60; clock gates' own buffers, r66) was routed
-(r73) and taken through its ECO at a 15 ps hold margin (913 cells added;
-the reroute converged in 8 passes) and a new stage of threshold-voltage
-swaps on the routed layout (459 cells to SLVT, no reroute) (r78). In the
-flow's timing it meets setup (+10.2 ps at SS) and hold (+9.9 ps at FF). Its
-full sign-off run (r79) passes slack, clocks (port skew 20.1 ps against
-62.5 ps), electrical, routing, drc, lvs, gatesim, ir and the rest; it
-failed only on the slack, clocks and electrical pending rows, under which
-nothing failed any more, and those rows are removed. Size (123,030 cells
-against 78,000) and mutants (25 of 30) stay open, and its margins are thin
-(setup +1.9 ps at SS, hold +0.055 ps in capture mode). The top was routed
-on the r62 partition views with its port-register clock taps and the
-paired M9 grid (r67) and signed off in full (r69): it fails on slack (hold
-about 1 ps at FF), electrical (53 slew pins at SS) and levels. Its shift
-clock pins now stand above their partitions and its resets are held in
-shift (0d19739); taken to global route on the r78 partition's first
-views, the shift clocks reach the four partitions' clock pins 133.7 to
-139.9 ps after their domains' edges at SS, and with the routed
-partition's 91.7 ps window the domains' gaps come to about 1,135 ps at SS
-(r80, an estimate). On those views the top
-reached detailed route with no violations (r80), not yet its ECO or
-sign-off, and it runs again from its floorplan on the partition's final
-views. The open items are
-listed below.
+(r73), taken through its ECO at a 15 ps hold margin and threshold-voltage
+swaps on the routed layout (r78), and signed off in full but for size and
+mutants (r79): setup +10.2 ps at SS and hold +9.9 ps at FF in the flow's
+timing, with thin margins in sign-off (setup +1.9 ps at SS, hold
++0.055 ps in capture mode). The machine that held those layouts was
+replaced, and every result is being built again from the committed files
+(r82, under way: the partition placed with the same 133,405 cells as
+r60 b). The top was last routed on the r62 partition views (r67) and
+signed off in full (r69): it fails on slack (hold about 1 ps at FF),
+electrical (53 slew pins at SS) and levels. Since then its RTL changed
+(the core copies the weight word when it sees a commit, and STATUS forms
+BUSY and DONE from one view, 4aa8153) and its supply bumps stand on one
+50 um array for both nets (55c9176, 96 bumps against 186, r81), so the top
+runs again from synthesis on the partition's final views, followed by its
+sign-off. Taken to detailed route on r78's first views (r80), its shift
+clocks gave an estimated stagger of about 1,135 ps at SS, and its port
+registers after the tree stood -17.7 to +71.8 ps of the mean, over
+62.5 ps. The open items are listed below.
 
 ![Routed top level after the ECO](runs/images/r67_tabor_pba_final.png)
 
@@ -59,11 +54,11 @@ the commit it was built from.
 
 | Target | Requirement | Result | Run, commit |
 |---|---|---|---|
-| Function | bit-exact against the model | 9 of 9 bench runs pass | signoff bench, fb23b41 |
+| Function | bit-exact against the model | 11 of 11 bench runs pass, among them commit_reset and status_end, which fail on the RTL before 4aa8153 | r83 (signoff bench), 4aa8153 |
 | Throughput | 512/L cycles a pair element | 16.0 cycles at L = 32 (ratio 1.00) | bench workload, fb23b41 |
-| Latency | at most 80 cycles | 78 cycles, worst over 32 queries | bench workload, fb23b41 |
-| Coverage | 90% of lines and branches | 99.7% of lines, 99.2% of branches | signoff coverage, fb23b41 |
-| Mutants | 26 of 30, 14 of 20 control | top 27/30 and 17/20; partition 25/30 and 18/20 (not met, survivors argued in signoff/pending) | signoff mutants, fb23b41 |
+| Latency | at most 80 cycles | 78 cycles, worst over 32 queries | r83 (signoff bench), 4aa8153 |
+| Coverage | 90% of lines and branches | 99.7% of lines (1,271 of 1,275), 99.3% of branches (540 of 544) at the top | r83 (signoff coverage), 4aa8153 |
+| Mutants | 26 of 30, 14 of 20 control | top 27/30 and 17/20 (r83, 4aa8153); partition 25/30 and 18/20 (not met, survivors argued in signoff/pending; fb23b41) | signoff mutants |
 | Projection lanes | 16 to 32 | 32 | r01, r02 (2fcee12) |
 | Partition size | about 26,000 cells (ceiling 52,000) | 129,831 cells after synthesis, 134,101 placed, about 156,000 after the tree (not met) | r06 (a2abb46), r09 (flow 8225d17) |
 | Top size | about 14,000 cells (ceiling 28,000; sign-off allows 42,000) | 29,595 cells after synthesis by sign-off's count, above the plan but within sign-off's bar | r28, d9d5e17 |
@@ -148,7 +143,7 @@ tests.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run: model and unit tests, the netlist checks' bad inputs, function sign-off with coverage and mutants at both levels, the partition flow through placement, floorplan checks and early sign-off (32.5 minutes in a dry run on a clean clone of 1f6ae6e) |
+| `make test` | the CI run: model and unit tests, the netlist checks' bad inputs, function sign-off with coverage and mutants at both levels, the partition flow through placement, floorplan checks and early sign-off (35.7 minutes in a dry run on a clean clone of 4aa8153, beside the partition's detailed route) |
 | `make signoff` | both levels to GDS, the sign-off command in full at each level, then the project's own checks (tests/signoff_all.sh) |
 | `make partition-final` | the partition from synthesis through scan stitching, clock tree, global and detailed routing, the timing ECO, threshold-voltage swaps on the routed layout, extraction, GDS and its views at SS, TT and FF |
 | `make top-final` | the top on the routed partition's views, to GDS (`PARTITION_VIEWS=cts` or `placed` starts it early on the partition's tree-stage or placed views) |
@@ -163,6 +158,20 @@ when the hash of their inputs changes.
 
 ## Open items
 
+- The top has not been laid out or signed off on its present RTL (4aa8153)
+  and bump array (55c9176). Its static IR drop on the new array is only
+  estimated (1.49% VDD and 1.56% VSS on a scratch placement, r81, against
+  the top's 1.8% share); sign-off's ir group and the project's IR check of
+  both workloads have not run on it. The feed points in the top's sign-off
+  configuration come from r81's scratch placement and must be written
+  again (`make bump-sources`) if the grid changes.
+- Built from nothing, the flow runs for about ten hours in series: the
+  partition to its final views (synthesis to placement about 25 minutes,
+  detailed route 1.5 to 2.3 hours, its ECO's reroute about 1 h 40 min),
+  then the top (floorplan to detailed route about 1 h 40 min, its ECO
+  about 1 h 40 min) and both sign-off runs. The partition's detailed route
+  and reroute need 44 to 46 GB of the machine's 48, so nothing heavy runs
+  beside them, and the top cannot start before the partition's views.
 - The top, routed on the r62 partition views (r67) and signed off in full
   (r69): setup in shift mode missed by 39.6 ps at SS on rst_n into
   partition 0, through 11 hold buffers that a scan mode's hold repair put
