@@ -20,8 +20,7 @@ bump list with flow/bump_sources.py.
 
 Both grids were built on scratch placements of the top, each from its own
 checkout (238e2d5, and 55c9176's grid with 4aa8153's RTL), on the placed
-partition's
-abstract (the partition placed in r82), and compared with
+partition's abstract (the partition placed in r82), and compared with
 runs/r81_bump_array_ir.tcl. That script is a scratch estimate and not a
 check: the top's cells are scaled to 25.5 mW (r69's top power less its
 partitions), each partition draws 53.1 mW (r79) and each SRAM its stated
