@@ -114,7 +114,8 @@ the commit it was built from.
 | Top func setup after the scan modes' hold repair | met | a setup phase after each scan-mode hold round took func setup on global routes from -148.6 to +8.8 ps, with hold at FF +0.1 ps (shift) and +8.9 ps (capture) in the flow's timing; committed, not yet routed | r47 on r44's repair, 8df4070 |
 | Top IR drop, fed at the bumps | 1.8% (the top's share of 3%) | 2.99% (VDD) and 2.81% (VSS) on the r44 layout; the denser M8 and paired M9 of 8df4070 read 1.40% and 1.28% on the r40 layout with its grid rebuilt (not yet in a routed layout) | r48 on r44 (e25a739); r45 (grids of 8df4070, configuration of e25a739) |
 | Top port-register skew | 62.5 ps from the mean | 117.1 ps at SS on r44 (not met); a clock buffer for each leaf net's port registers put none over at global route on the r35 placement (r46), and the new grid's placement (r49) moved the credit counter 500 um from out_ready | r48 (e25a739); r46 (flow of 495cd47); r49 (495cd47 to 2fee2fb) |
-| Top IR drop, fed at the bumps, paired M9 grid | 1.8% (the top's share of 3%) | 1.36% in sign-off's static analysis, with the feed points written from the grid's bumps (pass) | r69 on r67, c94b9aa |
+| Top IR drop, fed at the bumps, paired M9 grid (two offset bump arrays 33.2 um apart, replaced in 55c9176) | 1.8% (the top's share of 3%) | 1.36% in sign-off's static analysis, with the feed points written from the grid's bumps (pass) | r69 on r67, c94b9aa |
+| Top IR drop, one 50 um bump array for both nets | 1.8% (the top's share of 3%) | 1.49% (VDD) and 1.56% (VSS) in a scratch estimate on a placed top, where the old arrays read 1.81% and 1.22%; sign-off's ir group has not run on it (open) | r81, 55c9176 |
 | Top port-register skew, port taps | 62.5 ps from the mean | within the limit at every corner in sign-off (pass) | r69 on r67, c94b9aa |
 | Top sign-off | SIGNOFF PASS | full run, SIGNOFF FAIL only on three stale pending rows (routing, drc, lvs, since removed; 20 checks pass, among them routing, drc, lvs, crossings, equiv, rtl, mutants, power at 244.4 mW and goals); slack, clocks, electrical, ir, gatesim and levels open (not signed off) | r48 on r44, e25a739 |
 | Top gate-level simulation | every bench run from random starts | 18 of 18 items pass on r44's synthesized and final netlists, with the partition modules' assertions waiting for the reset (r48 without that: 0 of 18) | r51 (signoff --only gatesim) on r44, ed0b898 |
