@@ -804,6 +804,16 @@ the top).
      - n/a
      - n/a
      - one 50 um array, 96 bumps: static drop 1.49% VDD, 1.56% VSS in a scratch estimate (old arrays, 186 bumps: 1.81%, 1.22%)
+   * - r82
+     - 880cb4a (partition inputs as at 1f6ae6e), from an empty build folder
+     - pba_partition, ``make THREADS=8 partition-final``
+     - final, GDS, views
+     - +10.2 (final, flow's extraction)
+     - 0.0
+     - +9.9 (FF)
+     - 0
+     - 0 after 12 passes; ECO reroute 0 after 8
+     - every stage as r60 b, r66, r73 and r78: 133,405 cells placed, 913 ECO cells, 459 SLVT swaps; 57% utilization
    * - r83
      - 4aa8153
      - tabor_pba, ``signoff run --only lock,design,bench,coverage,mutants``
