@@ -8,7 +8,7 @@ routes from the global-route stage on. Hold is the worst hold slack, with
 ideal clocks up to placement and at the worse of SS and FF with the built
 tree after it. A record of each run that decided something is in this
 folder. ``runs/signoff.csv`` holds the figures that ``signoff run --record``
-wrote from the last full sign-off runs (r63 for the partition, r48 for
+wrote from the last full sign-off runs (r85 for the partition, r69 for
 the top).
 
 .. list-table::
@@ -814,6 +814,16 @@ the top).
      - 0
      - 0 after 12 passes; ECO reroute 0 after 8
      - every stage as r60 b, r66, r73 and r78: 133,405 cells placed, 913 ECO cells, 459 SLVT swaps; 57% utilization
+   * - r85
+     - 6c1260e, on r82
+     - pba_partition, ``signoff run`` in full
+     - sign-off
+     - +1.9 (func, SS, an input port path)
+     - 0.0
+     - +0.055 (capture, SS); +9.9 (func, FF)
+     - n/a
+     - routing, drc and lvs pass
+     - SIGNOFF OPEN: 25 groups pass, size and mutants open (their pending rows); port skew 20.1 ps; power 53.09 mW
    * - r83
      - 4aa8153
      - tabor_pba, ``signoff run --only lock,design,bench,coverage,mutants``

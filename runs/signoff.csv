@@ -9,7 +9,7 @@ pba_partition,excepted_endpoints,0
 pba_partition,exceptions,2
 pba_partition,hold_slack_ns,5.5e-05
 pba_partition,period_ns,1.25
-pba_partition,power_mw,53.0916
+pba_partition,power_mw,53.0909
 pba_partition,setup_slack_ns,0.001861
 pba_partition,synth_cells,129853
 pba_partition,timed_endpoints,117194
