@@ -37,8 +37,13 @@ set eco_port_buffer BUFx4_ASAP7_75t_L
 # reroute (worst 0.460 ns), 25 at TT and 13 at FF (run r69 on r67).
 set eco_slew_margin 20
 
-# Hold repair in the ECO aims this far past zero, in ps, above the tree
-# stage's 15: after the reroute a scan path that the ECO had left at its
-# margin missed hold by 1.2 ps at FF in sign-off (run r69), and func hold
-# at FF came out 5.5 ps under the margin (run r67)
-set hold_margin 25
+# Hold repair in the ECO aims this far past zero, in ps, as the tree stage
+# and the partition's ECO do. At 25 ps the ECO put about 11,000 hold
+# buffers into cell columns already at 87% of the core, most ending on
+# scan data inputs, and its reroute did not converge (run r84:
+# 171 violations after 17 passes, 535 after 18); at 20 ps the func repair
+# alone put in 5,184 (run r90). At 15 ps the reroute ends clean (run r89),
+# but a few input port paths lose up to 22 ps of their margin in the later
+# phases and the reroute, so hold at FF misses there after it (func -6.9 ps
+# in the flow's timing, r89)
+set hold_margin 15

@@ -8,7 +8,7 @@ routes from the global-route stage on. Hold is the worst hold slack, with
 ideal clocks up to placement and at the worse of SS and FF with the built
 tree after it. A record of each run that decided something is in this
 folder. ``runs/signoff.csv`` holds the figures that ``signoff run --record``
-wrote from the last full sign-off runs (r85 for the partition, r69 for
+wrote from the last full sign-off runs (r85 for the partition, r91 for
 the top).
 
 .. list-table::
@@ -834,3 +834,73 @@ the top).
      - n/a
      - n/a
      - 11 of 11 bench runs pass; lines 99.7%, branches 99.3%; mutants 27/30 and 17/20 control
+   * - r84
+     - 6c1260e, on r82's views
+     - tabor_pba, ``make THREADS=8 top-final``
+     - detailed route; ECO reroute ended from outside
+     - +6.1 at global route after repair
+     - n/a
+     - -43.3 (SS) and -54.1 (FF) at global route, left to the ECO
+     - 0
+     - 0 after 7 passes; the ECO's reroute (25 ps hold margin, about 11,000 hold buffers) 171 after 17 passes, 535 after 18 (not converged)
+     - 31,434 cells placed, 87%; port registers -24.4 to +70.3 ps of the mean
+   * - r86
+     - trial on r84's placement (runs/r86_port_buffer_load.diff, not on main)
+     - tabor_pba, tree stage
+     - clock tree
+     - -10.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - port registers -28.7 to +13.7 ps of the mean; 3,627 delay cells
+   * - r89
+     - fc65822 with the hold margin of 15 ps that this record's commit holds, on r84
+     - tabor_pba, ECO and final
+     - final, GDS
+     - +40.1 (ECO extraction)
+     - 0.0
+     - +35.7 (SS), -6.9 (FF, 10 input port paths)
+     - n/a
+     - 0 after 7 passes (2 h 9 min, 19.7 GB)
+     - 208,546 um² of cells, 87%; 544,444 um, 459,113 vias
+   * - r90
+     - trial: fc65822 with a 20 ps hold margin, on r84
+     - tabor_pba, ECO
+     - ECO reroute (stopped)
+     - +12.2 (GR estimate)
+     - 0.0
+     - n/a
+     - n/a
+     - 15,479 and 3,075 after two passes (stopped)
+     - 5,184 func hold buffers
+   * - r91
+     - fc65822 with this record's commit's ECO margin, on r89
+     - tabor_pba, ``signoff run`` in full
+     - sign-off
+     - +61.5 (func, SS)
+     - 0.0
+     - -49.2 (capture, FF); func -21.9 (FF)
+     - n/a
+     - routing, drc and lvs pass
+     - SIGNOFF FAIL: crossings (stale entry, removed; r91b passes) and clocks (port skew 73.1 ps, clock pin slew 71.0 ps); slack, electrical, levels open; ir 1.57% and 1.64%; power 239.1 mW
+   * - r92
+     - checks of fc65822, on r89 and r82
+     - both, the project's own checks
+     - checks
+     - -2.3 flat (func, SS)
+     - n/a
+     - -50.2 flat (shift, FF)
+     - n/a
+     - n/a
+     - 7 of 9 pass; flat timing and the IR estimate of the functional workload fail; stagger passes
+   * - r93
+     - trial on r89 (runs/r93_hold_incremental.tcl)
+     - tabor_pba, hold repair on the routed layout
+     - detailed route (stopped at once)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - DRT-1231: a flop pin without an access point
+     - 37 hold buffers for 30 endpoints

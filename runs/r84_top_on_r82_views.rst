@@ -70,7 +70,46 @@ taps, and offer every net of the ungated tree whatever its name); a change
 there reruns the partition from its tree stage, about six and a half
 hours, so it is not made in this run and stays an open item.
 
-Detailed route and the later stages
------------------------------------
+Detailed route
+--------------
 
-Under way when this record was first written.
+Seven passes end with 0 violations (10,787, 1,400, 924, 34, 5, 5, 0) after
+6,707 s, beside the partition's sign-off r85 and the trials above: 527,425 um
+of wire and 415,526 vias, 17.8 GB peak.
+
+ECO: the reroute does not converge
+----------------------------------
+
+The ECO (hold margin 25 ps, the top's setting since 03fcbc4) starts from
+setup +59.0 ps at SS and hold -40.7 ps at SS and -63.9 ps at FF on the
+extraction of the routed layout. Its phases add, from its log::
+
+    121 ports buffered; func: 192 slew buffers, 7,384 hold buffers
+    shift round 1: 2,253 hold buffers     capture round 1: 1,311
+    func setup after round 1: -514.8 -> -25.1 ps at SS (GR estimate)
+    shift round 2: 31                     capture round 2: 54
+    func setup after round 2: +12.6 ps at SS; FF func hold -18.9 ps (GR estimate)
+    second slew repair: 391 buffers
+
+The full reroute then starts at 21,166 violations, twice the first detailed
+route's 10,787, falls to 171 after the 17th pass and rises to 535 in the
+18th, after 3 h 17 min. The log stops at the start of the 18th pass, where
+the run was ended from outside, and no layout came of it.
+
+A probe on the ECO's database (scratch, a 20 um grid of cell area over the
+free area of each bin, and a count of the repair's hold buffers by the pin
+that they end on) shows where the cells went. The top has 21,845 hold
+buffers (BUFx2 RVT, which the repair chose over the delay cells): 9,079
+from the tree stage and about 11,000 from the ECO. They end on scan data
+inputs above all (u_egress 2,085, u_tile_sequencer 769, u_token_ingress
+330, u_apb_registers 303, each bus stage about 230), most in chains of
+several buffers. The bins that hold the output FIFO at the east edge and
+the ingress and tile sequencer at the west edge reach 89 to 91% of their
+free area, with up to 1,598 hold buffers in one 20 x 20 um bin.
+
+The func repair's count falls with the margin: the same phase puts in 7,384
+hold buffers at 25 ps, 5,184 at 20 ps and 2,460 at 15 ps (the first phase
+of runs r89 and r90 on r84's routed layout), so about 5,000 of the cells
+serve endpoints whose hold slack lies between 15 and 25 ps on the flow's
+own extraction: the 25 ps margin buys 10 ps of sign-off safety with cells
+that the router cannot fit. Runs r89 and r90 rerun the ECO at 15 and 20 ps.

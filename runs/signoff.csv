@@ -17,17 +17,17 @@ pba_partition,wire_length_um,713337
 tabor_pba,bench_lanes,32
 tabor_pba,bench_latency_cycles,78
 tabor_pba,bench_pair_cycles,16
-tabor_pba,cell_area_um2,6390.44
+tabor_pba,cell_area_um2,6799.78
 tabor_pba,core_area_um2,238817
 tabor_pba,die_area_um2,240188
-tabor_pba,excepted_endpoints,332
-tabor_pba,exceptions,19
-tabor_pba,hold_slack_ns,-0.001205
+tabor_pba,excepted_endpoints,1196
+tabor_pba,exceptions,20
+tabor_pba,hold_slack_ns,-0.049171
 tabor_pba,max_delays_ns,7.75
 tabor_pba,pair_interval_ratio,1
 tabor_pba,period_ns,1.25
-tabor_pba,power_mw,237.887
-tabor_pba,setup_slack_ns,-0.039555
-tabor_pba,synth_cells,29575
-tabor_pba,timed_endpoints,51982
-tabor_pba,wire_length_um,546911
+tabor_pba,power_mw,239.083
+tabor_pba,setup_slack_ns,0.061534
+tabor_pba,synth_cells,30521
+tabor_pba,timed_endpoints,53828
+tabor_pba,wire_length_um,544445

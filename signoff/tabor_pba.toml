@@ -89,12 +89,6 @@ from = ["u_core_reset_synchronizer.g_distribution.distribution"]
 reason = "the core's distributed reset, read in the APB domain as a status level through a two-stage synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["u_apb_registers.weight_word", "start_count"]
-to = ["u_partition*.scan_in"]
-reason = "scan path from the APB domain's registers that stitching by location ends a top segment with (in the r67 layout a weight register and the start count; in earlier layouts the read data register, which a layout's own stitching may bring back) into a partition's chain segment; the partition reads its scan input only in shift mode, whose SDC times the path between the top's and the partition's staggered shift clocks, all from one 10 ns period"
-
-[[crossing]]
 scheme = "qualified"
 from = ["start_layer", "start_count", "u_apb_registers.weight_address", "u_apb_registers.weight_word"]
 reason = "copied by the core in the cycle after its synchronizer has seen the request; the APB side holds N and the layer until the core acknowledges, and the weight word and address from the commit until an APB reset clears them, at least one pclk period after the request leaves, which is after the copy"

@@ -13,25 +13,31 @@ The design is **not signed off**. The RTL, testbench and both levels are
 at full size. The partition (rebuilt for the RTL of ed0b898, r54; middle
 SRAM column facing west, r60; clock gates' own buffers, r66) was routed
 (r73), taken through its ECO at a 15 ps hold margin and threshold-voltage
-swaps on the routed layout (r78), and signed off in full but for size and
-mutants (r79): setup +10.2 ps at SS and hold +9.9 ps at FF in the flow's
-timing, with thin margins in sign-off (setup +1.9 ps at SS, hold
-+0.055 ps in capture mode). The machine that held those layouts was
-replaced, and every result is being built again from the committed files
-(r82, under way: the partition placed with the same 133,405 cells as
-r60 b). The top was last routed on the r62 partition views (r67) and
-signed off in full (r69): it fails on slack (hold about 1 ps at FF),
-electrical (53 slew pins at SS) and levels. Since then its RTL changed
-(the core copies the weight word when it sees a commit, and STATUS forms
-BUSY and DONE from one view, 4aa8153) and its supply bumps stand on one
-50 um array for both nets (55c9176, 96 bumps against 186, r81), so the top
-runs again from synthesis on the partition's final views, followed by its
-sign-off. Taken to detailed route on r78's first views (r80), its shift
-clocks gave an estimated stagger of about 1,135 ps at SS, and its port
-registers after the tree stood -17.7 to +71.8 ps of the mean, over
-62.5 ps. The open items are listed below.
+swaps on the routed layout (r78), and built again from the committed
+files on a new machine with the same result at every stage (r82): setup
++10.2 ps at SS and hold +9.9 ps at FF in the flow's timing. Its full
+sign-off on r82 (r85) is open only on size and mutants, with thin margins
+(setup +1.9 ps at SS, hold +0.055 ps in capture mode). The top was laid
+out on r82's views with its present RTL (the core copies the weight word
+when it sees a commit, and STATUS forms BUSY and DONE from one view,
+4aa8153) and one 50 um bump array for both supply nets (55c9176): routed
+with 0 violations (r84), its ECO at a 25 ps hold margin put about 11,000
+hold buffers into cell columns already at 87% and its reroute did not
+converge (r84), and at 15 ps the ECO's reroute ended with 0 violations
+(r89). Its full sign-off on r89 (r91) says SIGNOFF FAIL, on crossings (an entry written for r67's scan stitching that matches nothing in r89's layout; removed here, after which the crossings group passes, r91b) and clocks, with slack, electrical and levels open and 24 groups passing: static IR
+drop 1.57% (VDD) and 1.64% (VSS) against the top's 1.8% share, and setup
+met in every mode (+61.5 ps in func at SS); hold misses at FF, each item's worst path from an
+input port (func -21.9 ps, shift -37.6 ps, capture -49.2 ps, and at TT
+in the scan modes), slew on 53 pins at SS, and the port registers stand
+73.1 ps from the mean against 62.5 ps, with one clock pin's slew at
+71.0 ps against 60 ps. The port registers' spread, which also worsens the
+port hold misses, comes from the tree stage's port buffers crowding one
+leaf net (r84); a change to the shared tree stage (r86, a trial) brings
+them within -28.7 to +13.7 ps of the mean and waits for the partition's
+next rebuild. The project's own checks on r89 (r92): the stagger now passes (gaps of 1,100.8 ps or more at SS), as do the netlist simulations, chain walk and clock slew; flat timing fails on hold and by 2.3 ps of setup, and the IR check of the functional workload at its assumed activity reads 5.77% and 6.02% against 3%. The
+open items are listed below.
 
-![Routed top level after the ECO](runs/images/r67_tabor_pba_final.png)
+![Routed top level after the ECO, r89](runs/images/r89_tabor_pba_final.png)
 
 ## Documents
 
@@ -116,6 +122,20 @@ the commit it was built from.
 | Top port-register skew | 62.5 ps from the mean | 117.1 ps at SS on r44 (not met); a clock buffer for each leaf net's port registers put none over at global route on the r35 placement (r46), and the new grid's placement (r49) moved the credit counter 500 um from out_ready | r48 (e25a739); r46 (flow of 495cd47); r49 (495cd47 to 2fee2fb) |
 | Top IR drop, fed at the bumps, paired M9 grid (two offset bump arrays 33.2 um apart, replaced in 55c9176) | 1.8% (the top's share of 3%) | 1.36% in sign-off's static analysis, with the feed points written from the grid's bumps (pass) | r69 on r67, c94b9aa |
 | Top IR drop, one 50 um bump array for both nets | 1.8% (the top's share of 3%) | 1.49% (VDD) and 1.56% (VSS) in a scratch estimate on a placed top, where the old arrays read 1.81% and 1.22%; sign-off's ir group has not run on it (open) | r81, 55c9176 |
+| Partition rebuilt from the committed files | the same layout as r78 | the same figures at every stage: 133,405 cells placed, 0 router violations after 12 passes, ECO 913 cells and reroute 0 violations after 8 passes (1 h 39 min, 44.2 GB), 459 SLVT swaps; setup +10.2 ps at SS, hold +21.0 ps at SS and +9.9 ps at FF | r82, 880cb4a |
+| Partition sign-off, rebuilt on this machine | SIGNOFF PASS | full run, SIGNOFF OPEN: 25 groups pass, size and mutants open (their pending rows); setup +1.861 ps at SS, hold +0.055 ps (capture, SS) and +9.9 ps at FF; port skew 20.1 ps; clock pin slew 59.5 ps against 60 ps; ir 0.178%; power 53.09 mW (not signed off) | r85 on r82, 6c1260e |
+| Top detailed route, present RTL and bump array, r82 views | no violations | synthesis to detailed route on r82's views: placement setup -35.3 ps; after the tree setup -9.9 ps, hold +29.9 ps at SS and +6.3 ps at FF, port registers -24.4 to +70.3 ps of the mean; global route no overflow, setup +6.1 ps after repair; detailed route 0 violations after 7 passes, 527,425 um, 1 h 52 min | r84, 6c1260e |
+| Top ECO at a 25 ps hold margin | setup and hold met after routing, no router violations | 7,384 func, 2,284 shift and 1,365 capture hold buffers; the reroute went 21,166 violations, 171 after 17 passes, 535 after 18, and was ended (not met) | r84, 6c1260e |
+| Top ECO at a 15 ps hold margin | setup and hold met after routing, no router violations | 2,460 func, 1,979 shift and 1,113 capture hold buffers; reroute 0 violations after 7 passes (2 h 9 min, 19.7 GB), 544,444 um; setup +40.1 ps at SS, hold +35.7 ps at SS and -6.9 ps at FF on 10 input port paths in the flow's timing (hold not met); at 20 ps 5,184 func hold buffers and 3,075 violations after the second pass (r90, stopped) | r89, fc65822 with the margin of this record's commit |
+| Top hold repair on the routed layout, rerouting only changed nets | the last hold misses mended | 37 hold buffers for 30 endpoints; the detailed router stopped at once on a flop pin left without an access point (DRT-1231) (trial, not met) | r93 on r89 (runs/r93_hold_incremental.tcl) |
+| Top sign-off, present RTL and bump array | SIGNOFF PASS | full run, SIGNOFF FAIL: crossings (one stale entry, removed; --only crossings then passes, r91b) and clocks fail (port registers 73.1 ps from the mean at SS against 62.5 ps, 77 of 239 over; one clock pin's slew 71.0 ps at TT against 60 ps); slack open (setup met, +61.5 ps in func at SS; hold misses at FF in every mode, worst -49.2 ps in capture, and at TT in the scan modes, each item's worst path from an input port); electrical open (53 slew pins at SS, worst 0.431 ns); levels open (the partition's r85 is OPEN); 24 groups pass, among them routing, drc, lvs, gatesim, ir, equiv, mutants and power at 239.1 mW (not signed off) | r91 on r89 (r91b: crossings with the stale entry removed) |
+| Top IR drop, one 50 um bump array, in sign-off | 1.8% (the top's share of 3%) | 1.57% (VDD, worst 11.0 mV) and 1.64% (VSS, 11.5 mV), fed at the array's 480 points (pass) | r91 on r89 |
+| Reset X simulation, chain walk, on the r89 top | no unknown control output; 16 chains | pass; 16 chains of 4,503 to 4,504 flops | r92 on r89 and r82 |
+| Shift simulation, on the r89 top | passes through every chain | pass (886 s) | r92 on r89 and r82 |
+| Shift stagger, on the r89 top | 1 ns between domains at SS and FF | pass: at SS 1,100.8, 1,155.7 and 1,110.3 ps after partitions 0 to 2 and 1,273.5 ps after partition 3; at FF 1,145.4 ps or more; each partition's registers within 121 ps at SS | r92 on r89 and r82 |
+| Clock slew at every clock-tree pin, on the r89 top | the SDC's clock-path limit, if any | pass: no mode's SDC limits clock-path transition, so nothing is judged; worst read 275.7 ps at SS and 266.8 ps at FF (wire10370/A) | r92 on r89 and r82 |
+| Flat timing, on the r89 top | met in every mode at SS and FF | setup -2.3 ps in func at SS on 3 endpoints; hold -16.4 ps in shift at SS, and at FF -13.9 ps in func, -50.2 ps in shift (382 endpoints) and -43.5 ps in capture (not met) | r92 on r89 and r82 |
+| IR drop of both workloads, on the r89 top and the 50 um array | 3% per rail with the 1.25 factor | shift 1.43% (VDD) and 1.48% (VSS), within; func 5.77% and 6.02%, over, on an assumed 0.5 toggles a cycle for every net, an estimate on abstract SRAMs (r71 on the old arrays: 5.02% and 5.05%) (not met) | r92 on r89 and r82 |
 | Top port-register skew, port taps | 62.5 ps from the mean | within the limit at every corner in sign-off (pass) | r69 on r67, c94b9aa |
 | Top sign-off | SIGNOFF PASS | full run, SIGNOFF FAIL only on three stale pending rows (routing, drc, lvs, since removed; 20 checks pass, among them routing, drc, lvs, crossings, equiv, rtl, mutants, power at 244.4 mW and goals); slack, clocks, electrical, ir, gatesim and levels open (not signed off) | r48 on r44, e25a739 |
 | Top gate-level simulation | every bench run from random starts | 18 of 18 items pass on r44's synthesized and final netlists, with the partition modules' assertions waiting for the reset (r48 without that: 0 of 18) | r51 (signoff --only gatesim) on r44, ed0b898 |
@@ -159,56 +179,42 @@ when the hash of their inputs changes.
 
 ## Open items
 
-- The top has not been laid out or signed off on its present RTL (4aa8153)
-  and bump array (55c9176). Its static IR drop on the new array is only
-  estimated (1.49% VDD and 1.56% VSS on a scratch placement, r81, against
-  the top's 1.8% share); sign-off's ir group and the project's IR check of
-  both workloads have not run on it. The feed points in the top's sign-off
-  configuration come from r81's scratch placement and must be written
-  again (`make bump-sources`) if the grid changes.
+- The top on its present RTL and bump array (r89, signed off in full in
+  r91) misses hold at FF in every mode and at TT in the scan modes, each
+  item's worst path from an input port (func -21.9 ps, shift -37.6 ps,
+  capture -49.2 ps at FF), misses the port-register window (73.1 ps from
+  the mean against 62.5 ps) and one clock pin's slew (71.0 ps at TT
+  against 60 ps), and has 53 slew pins at SS. Sign-off times ports from
+  the register nearest the mean over three corners, while the flow's ECO
+  loads two corners and picked a register 15 ps later for the func ports;
+  the flow repairs no TT hold. The ECO at 25 ps of hold margin could not
+  be routed (r84), and a hold repair on the routed layout that reroutes
+  only its own nets stopped on a pin left without access (r93). The port
+  window needs the tree-stage change of r86, which reruns the partition
+  from its tree stage (about six and a half hours) and then the top.
+  The feed points in the top's sign-off configuration are those of r89's
+  grid (`make bump-sources` gave no change, r84).
 - Built from nothing, the flow runs for about ten hours in series: the
   partition to its final views (synthesis to placement about 25 minutes,
   detailed route 1.5 to 2.3 hours, its ECO's reroute about 1 h 40 min),
   then the top (floorplan to detailed route about 1 h 40 min, its ECO
-  about 1 h 40 min) and both sign-off runs. The partition's detailed route
+  about 2 h 30 min, r89) and both sign-off runs. The partition's detailed route
   and reroute need 44 to 46 GB of the machine's 48, so nothing heavy runs
   beside them, and the top cannot start before the partition's views.
-- The top, routed on the r62 partition views (r67) and signed off in full
-  (r69): setup in shift mode missed by 39.6 ps at SS on rst_n into
-  partition 0, through 11 hold buffers that a scan mode's hold repair put
-  on the rst_n net, which also feeds the top's own registers. The ECO's
-  own timing, on global-route estimates, read the worst shift setup at SS
-  as +139.6 ps after its shift hold repair. Hold misses by 1.0 to 1.2 ps at FF
-  on one scan path (scan_in[12] into an output FIFO entry). 53 pins at SS
-  (worst 0.460 ns, bus stage inputs), 25 at TT and 13 at FF are over the
-  0.32 ns slew limit; 03fcbc4 gives the ECO's slew repair a 20% margin
-  and its hold repair 25 ps at the top, not yet run there. Port skew, IR
-  drop (1.36%) and the port buffers now pass. The tree stage's port buffers aimed at the free registers' mean,
-  while sign-off counts from the mean over all registers, which lay
-  37.6 ps later after the tree stage (r68); aiming them at that mean took
-  the late end from +40.2 to +28.6 ps in a probe, and 0d19739 makes it the
-  top's setting. 0d19739 also holds rst_n and presetn at 1 in shift mode,
-  where scan_enable selects every scan input, so that no shift path starts
-  at a reset (doc/test.rst asks the tester to hold them high). The rst_n
-  net's hold buffers came from the scan modes' repair for the reset
-  synchronizer's first stage, whose hold slack on r67 is now +67.1 ps at
-  FF in shift and +126.0 ps in capture, in the flow's timing on r67's
-  extraction (r72). With 0d19739's shift SDC on the same layout, the
-  timing group reads shift setup at +200.8 ps at SS, and sdc and
-  exceptions pass (r74). The rest of 0d19739 has not run through the
-  top's layout; the top
-  runs again from its floorplan once the partition has new views.
-- Stitching by location decides which APB-domain registers end the
-  top's segments into the partitions' chains, and the sign-off's crossing
-  entry names them. Each new top layout may need that entry changed (r69:
-  the read data register gave way to a start-count bit).
-- The partition (r78, signed off in full in r79 but for size and
-  mutants) has thin margins: setup +1.9 ps at SS on an input port path,
+- The top's earlier layout (r67 on the r62 views, signed off in r69)
+  missed shift setup on rst_n, which 0d19739 cured by holding rst_n and
+  presetn at 1 in shift mode (r72, r74); r91 meets setup in every mode.
+- Stitching by location decides which registers end the top's segments
+  into the partitions' chains, and the sign-off's crossing entries must
+  name any APB-domain register among them. Each new top layout may need
+  such an entry (r69: the read data register gave way to a start-count
+  bit; r89 needs none, and the entry is removed, r91 and r91b).
+- The partition (r78, rebuilt as r82, signed off in full in r79 and r85
+  but for size and mutants) has thin margins: setup +1.9 ps at SS on an input port path,
   hold +0.055 ps in capture mode at SS on the scan_enable port's paths (the
   partition's ECO repairs hold in func mode only), and clock pin slew
-  59.5 ps against 60 ps at TT. The top's flat timing reads hold inside a
-  partition a few picoseconds worse than the partition alone, and has not
-  been run on this partition. Its ECO now repairs hold to 15 ps, as the
+  59.5 ps against 60 ps at TT. The top's flat timing on this partition (r92)
+  misses setup by 2.3 ps in func at SS and hold in every mode at FF. Its ECO now repairs hold to 15 ps, as the
   tree stage does: at 20 ps (r73) it put 8,833 buffers on 8,697 endpoints,
   8,166 of them scan hops at 15 to 20 ps, and its reroute did not converge
   (r77). The ECO's second slew repair runs on placement estimates at this
@@ -227,37 +233,22 @@ when the hash of their inputs changes.
   is not known. The partition's detailed routing and its ECO's reroute
   need 43.9 to 45.7 GB of the machine's 48, so nothing heavy runs beside
   them.
-- The shift stagger fails (r71 on the r67 top): at SS each partition
-  clocks its registers over 251 ps, and the gaps after partitions 0 to 2
-  are 801.9, 977.7 and 920.3 ps against 1 ns; at FF the gap after
-  partition 0 is 929.7 ps. Much of the shortfall is the top's: each later
-  partition's registers are clocked earlier after their domain's edge
-  than the one before (earliest arrivals 776.4, 579.3, 532.3 and 420.9 ps
-  at SS; r50 on r44: 751.1, 605.5, 547.2 and 455.4 ps). The partition's
-  gate buffers (r66) narrow its own window in the tree stage's estimate.
-  The top's shift clock pins stood above the east strip, so scan_clk0
-  crossed the die: on r69's timing its path reached partition 0's clock
-  pin at 563.4 ps at SS through six wire buffers and the mux. 0d19739
-  puts each scan_clkp above its partition's clock mux. The floorplan stage
-  alone placed the four pins 1.10 to 4.46 um west of their partitions
-  (r75). Taken to global route on the r62 views, the shift clocks reach
-  the four partition clock pins within 6.2 ps of each other at SS (133.1
-  to 139.0 ps early, against 563.4 ps for partition 0 on r67), which with
-  r71's partition window would leave gaps of about 1,010 ps (r76, an
-  estimate; the stagger check needs the routed levels). The routed r78
-  partition clocks its registers within 91.7 ps at SS and 62.2 ps at FF
-  of each other (r62: 251 ps), and with the pins' arrivals at the top's
-  global route on its views the gaps come to 1,134.9 ps or more at SS and
-  1,170.8 ps or more at FF (r80, an estimate).
-- Flat timing fails (r71 on the r67 top and r62 partition): setup
-  -15.6 ps in func at SS, the partition's own worst, and -34.9 ps in shift
-  on rst_n; hold -34.8 ps at FF from the top's scan_in ports into the
-  output FIFO entries that begin chains 11 to 15, where sign-off reads the
-  worst at -1.0 ps; hold at SS met (r50 on r44: setup -81.8 ps, hold
-  -32.8 ps at SS and -51.8 ps at FF). The project's IR check reads the
-  functional workload 5.02% over 3% at an assumed 0.5 toggles a cycle, and
-  the shift workload within (1.24%); it has not been run with the bench's
-  activity.
+- The shift stagger passes on the r89 top (r92): gaps of 1,100.8 ps or
+  more at SS and 1,145.4 ps or more at FF, each partition's registers
+  within 121 ps at SS. It failed on r67 (r71), before the shift clock
+  pins stood above the partitions' clock muxes (0d19739) and the
+  partition's gate buffers (r66).
+- Flat timing fails on the r89 top (r92): setup -2.3 ps in func at SS
+  on 3 endpoints; hold -16.4 ps in shift at SS, and at FF -13.9 ps in
+  func, -50.2 ps in shift and -43.5 ps in capture. The project's IR check
+  reads the functional workload at 5.77% (VDD) and 6.02% (VSS) against
+  3% at an assumed 0.5 toggles a cycle on every net, and the shift
+  workload within (1.43% and 1.48%); it has not been run with the
+  bench's activity. Sign-off's static drop on the same array is 1.57%
+  and 1.64% (r91).
+- A hold repair after the reroute is not in the flow: the ECO's last
+  repair is on global-route estimates before it, and the trial r93 that
+  repaired on the routed layout failed in the detailed router.
 - Both levels are above their planned size. The numerics that the
   specification fixes (exact product trees, FP32 accumulation, two pv banks)
   need about 17,000 flops and 130,000 cells a partition, and the partition
@@ -274,6 +265,5 @@ when the hash of their inputs changes.
   Resets). Not tested.
 - RTL is not frozen: the partition fails the locked cell ceiling
   (123,030 cells by sign-off's count against 78,000, r27 and r79) and its
-  mutants are one short. The routed partition's sign-off (r79) calls for
-  no RTL change; the top has not yet been routed on its views, and its
-  layout and sign-off may still call for one.
+  mutants are one short. The routed partition's sign-off (r79, r85) and the top's
+  (r91) call for no RTL change; their misses lie in the flow.
