@@ -13,29 +13,35 @@ The design is **not signed off**. The RTL, testbench and both levels are
 at full size. The partition (rebuilt for the RTL of ed0b898, r54; middle
 SRAM column facing west, r60; clock gates' own buffers, r66) was routed
 (r73), taken through its ECO at a 15 ps hold margin and threshold-voltage
-swaps on the routed layout (r78), and built again from the committed
-files on a new machine with the same result at every stage (r82): setup
-+10.2 ps at SS and hold +9.9 ps at FF in the flow's timing. Its full
-sign-off on r82 (r85) is open only on size and mutants, with thin margins
-(setup +1.9 ps at SS, hold +0.055 ps in capture mode). The top was laid
-out on r82's views with its present RTL (the core copies the weight word
-when it sees a commit, and STATUS forms BUSY and DONE from one view,
-4aa8153) and one 50 um bump array for both supply nets (55c9176): routed
-with 0 violations (r84), its ECO at a 25 ps hold margin put about 11,000
-hold buffers into cell columns already at 87% and its reroute did not
-converge (r84), and at 15 ps the ECO's reroute ended with 0 violations
-(r89). Its full sign-off on r89 (r91) says SIGNOFF FAIL, on crossings (an entry written for r67's scan stitching that matches nothing in r89's layout; removed here, after which the crossings group passes, r91b) and clocks, with slack, electrical and levels open and 24 groups passing: static IR
-drop 1.57% (VDD) and 1.64% (VSS) against the top's 1.8% share, and setup
-met in every mode (+61.5 ps in func at SS); hold misses at FF, each item's worst path from an
-input port (func -21.9 ps, shift -37.6 ps, capture -49.2 ps, and at TT
+swaps on the routed layout (r78), and built again from the committed files
+on a new machine with the same result at every stage (r82): setup +10.2 ps
+at SS and hold +9.9 ps at FF in the flow's timing. Its full sign-off on
+r82 (r85) is open only on size and mutants, with thin margins (setup +1.9
+ps at SS, hold +0.055 ps in capture mode). The top was laid out on r82's
+views with its present RTL (the core copies the weight word when it sees a
+commit, and STATUS forms BUSY and DONE from one view, 4aa8153) and one 50
+um bump array for both supply nets (55c9176): routed with 0 violations
+(r84), its ECO at a 25 ps hold margin put about 11,000 hold buffers into
+cell columns already at 87% and its reroute did not converge (r84), and at
+15 ps the ECO's reroute ended with 0 violations (r89). Its full sign-off
+on r89 (r91) says SIGNOFF FAIL, on crossings (an entry written for r67's
+scan stitching that matches nothing in r89's layout; removed here, after
+which the crossings group passes, r91b) and clocks, with slack, electrical
+and levels open and 24 groups passing: static IR drop 1.57% (VDD) and
+1.64% (VSS) against the top's 1.8% share, and setup met in every mode
+(+61.5 ps in func at SS); hold misses at FF, each item's worst path from
+an input port (func -21.9 ps, shift -37.6 ps, capture -49.2 ps, and at TT
 in the scan modes), slew on 53 pins at SS, and the port registers stand
-73.1 ps from the mean against 62.5 ps, with one clock pin's slew at
-71.0 ps against 60 ps. The port registers' spread, which also worsens the
-port hold misses, comes from the tree stage's port buffers crowding one
-leaf net (r84); a change to the shared tree stage (r86, a trial) brings
-them within -28.7 to +13.7 ps of the mean and waits for the partition's
-next rebuild. The project's own checks on r89 (r92): the stagger now passes (gaps of 1,100.8 ps or more at SS), as do the netlist simulations, chain walk and clock slew; flat timing fails on hold and by 2.3 ps of setup, and the IR check of the functional workload at its assumed activity reads 5.77% and 6.02% against 3%. The
-open items are listed below.
+73.1 ps from the mean against 62.5 ps, with one clock pin's slew at 71.0
+ps against 60 ps. The port registers' spread, which also worsens the port
+hold misses, comes from the tree stage's port buffers crowding one leaf
+net (r84); a change to the shared tree stage (r86, a trial) brings them
+within -28.7 to +13.7 ps of the mean and waits for the partition's next
+rebuild. The project's own checks on r89 (r92): the stagger now passes
+(gaps of 1,100.8 ps or more at SS), as do the netlist simulations, chain
+walk and clock slew; flat timing fails on hold and by 2.3 ps of setup, and
+the IR check of the functional workload at its assumed activity reads
+5.77% and 6.02% against 3%. The open items are listed below.
 
 ![Routed top level after the ECO, r89](runs/images/r89_tabor_pba_final.png)
 
@@ -121,21 +127,21 @@ the commit it was built from.
 | Top IR drop, fed at the bumps | 1.8% (the top's share of 3%) | 2.99% (VDD) and 2.81% (VSS) on the r44 layout; the denser M8 and paired M9 of 8df4070 read 1.40% and 1.28% on the r40 layout with its grid rebuilt (not yet in a routed layout) | r48 on r44 (e25a739); r45 (grids of 8df4070, configuration of e25a739) |
 | Top port-register skew | 62.5 ps from the mean | 117.1 ps at SS on r44 (not met); a clock buffer for each leaf net's port registers put none over at global route on the r35 placement (r46), and the new grid's placement (r49) moved the credit counter 500 um from out_ready | r48 (e25a739); r46 (flow of 495cd47); r49 (495cd47 to 2fee2fb) |
 | Top IR drop, fed at the bumps, paired M9 grid (two offset bump arrays 33.2 um apart, replaced in 55c9176) | 1.8% (the top's share of 3%) | 1.36% in sign-off's static analysis, with the feed points written from the grid's bumps (pass) | r69 on r67, c94b9aa |
-| Top IR drop, one 50 um bump array for both nets | 1.8% (the top's share of 3%) | 1.49% (VDD) and 1.56% (VSS) in a scratch estimate on a placed top, where the old arrays read 1.81% and 1.22%; sign-off's ir group has not run on it (open) | r81, 55c9176 |
+| Top IR drop, one 50 um bump array for both nets | 1.8% (the top's share of 3%) | 1.49% (VDD) and 1.56% (VSS) in a scratch estimate on a placed top, where the old arrays read 1.81% and 1.22%; sign-off's ir group had not run on it then; it passes in r91 (next row) | r81, 55c9176 |
 | Partition rebuilt from the committed files | the same layout as r78 | the same figures at every stage: 133,405 cells placed, 0 router violations after 12 passes, ECO 913 cells and reroute 0 violations after 8 passes (1 h 39 min, 44.2 GB), 459 SLVT swaps; setup +10.2 ps at SS, hold +21.0 ps at SS and +9.9 ps at FF | r82, 880cb4a |
 | Partition sign-off, rebuilt on this machine | SIGNOFF PASS | full run, SIGNOFF OPEN: 25 groups pass, size and mutants open (their pending rows); setup +1.861 ps at SS, hold +0.055 ps (capture, SS) and +9.9 ps at FF; port skew 20.1 ps; clock pin slew 59.5 ps against 60 ps; ir 0.178%; power 53.09 mW (not signed off) | r85 on r82, 6c1260e |
 | Top detailed route, present RTL and bump array, r82 views | no violations | synthesis to detailed route on r82's views: placement setup -35.3 ps; after the tree setup -9.9 ps, hold +29.9 ps at SS and +6.3 ps at FF, port registers -24.4 to +70.3 ps of the mean; global route no overflow, setup +6.1 ps after repair; detailed route 0 violations after 7 passes, 527,425 um, 1 h 52 min | r84, 6c1260e |
 | Top ECO at a 25 ps hold margin | setup and hold met after routing, no router violations | 7,384 func, 2,284 shift and 1,365 capture hold buffers; the reroute went 21,166 violations, 171 after 17 passes, 535 after 18, and was ended (not met) | r84, 6c1260e |
 | Top ECO at a 15 ps hold margin | setup and hold met after routing, no router violations | 2,460 func, 1,979 shift and 1,113 capture hold buffers; reroute 0 violations after 7 passes (2 h 9 min, 19.7 GB), 544,444 um; setup +40.1 ps at SS, hold +35.7 ps at SS and -6.9 ps at FF on 10 input port paths in the flow's timing (hold not met); at 20 ps 5,184 func hold buffers and 3,075 violations after the second pass (r90, stopped) | r89, fc65822 with the margin of this record's commit |
-| Top hold repair on the routed layout, rerouting only changed nets | the last hold misses mended | 37 hold buffers for 30 endpoints; the detailed router stopped at once on a flop pin left without an access point (DRT-1231) (trial, not met) | r93 on r89 (runs/r93_hold_incremental.tcl) |
-| Top sign-off, present RTL and bump array | SIGNOFF PASS | full run, SIGNOFF FAIL: crossings (one stale entry, removed; --only crossings then passes, r91b) and clocks fail (port registers 73.1 ps from the mean at SS against 62.5 ps, 77 of 239 over; one clock pin's slew 71.0 ps at TT against 60 ps); slack open (setup met, +61.5 ps in func at SS; hold misses at FF in every mode, worst -49.2 ps in capture, and at TT in the scan modes, each item's worst path from an input port); electrical open (53 slew pins at SS, worst 0.431 ns); levels open (the partition's r85 is OPEN); 24 groups pass, among them routing, drc, lvs, gatesim, ir, equiv, mutants and power at 239.1 mW (not signed off) | r91 on r89 (r91b: crossings with the stale entry removed) |
-| Top IR drop, one 50 um bump array, in sign-off | 1.8% (the top's share of 3%) | 1.57% (VDD, worst 11.0 mV) and 1.64% (VSS, 11.5 mV), fed at the array's 480 points (pass) | r91 on r89 |
-| Reset X simulation, chain walk, on the r89 top | no unknown control output; 16 chains | pass; 16 chains of 4,503 to 4,504 flops | r92 on r89 and r82 |
-| Shift simulation, on the r89 top | passes through every chain | pass (886 s) | r92 on r89 and r82 |
-| Shift stagger, on the r89 top | 1 ns between domains at SS and FF | pass: at SS 1,100.8, 1,155.7 and 1,110.3 ps after partitions 0 to 2 and 1,273.5 ps after partition 3; at FF 1,145.4 ps or more; each partition's registers within 121 ps at SS | r92 on r89 and r82 |
-| Clock slew at every clock-tree pin, on the r89 top | the SDC's clock-path limit, if any | pass: no mode's SDC limits clock-path transition, so nothing is judged; worst read 275.7 ps at SS and 266.8 ps at FF (wire10370/A) | r92 on r89 and r82 |
-| Flat timing, on the r89 top | met in every mode at SS and FF | setup -2.3 ps in func at SS on 3 endpoints; hold -16.4 ps in shift at SS, and at FF -13.9 ps in func, -50.2 ps in shift (382 endpoints) and -43.5 ps in capture (not met) | r92 on r89 and r82 |
-| IR drop of both workloads, on the r89 top and the 50 um array | 3% per rail with the 1.25 factor | shift 1.43% (VDD) and 1.48% (VSS), within; func 5.77% and 6.02%, over, on an assumed 0.5 toggles a cycle for every net, an estimate on abstract SRAMs (r71 on the old arrays: 5.02% and 5.05%) (not met) | r92 on r89 and r82 |
+| Top hold repair on the routed layout, rerouting only changed nets | the last hold misses mended | 37 hold buffers for 30 endpoints; the detailed router stopped at once on a flop pin left without an access point (DRT-1231) (trial, not met) | r93 on r89, runs/r93_hold_incremental.tcl of 30bc8b5 |
+| Top sign-off, present RTL and bump array | SIGNOFF PASS | full run, SIGNOFF FAIL: crossings (one stale entry, removed; --only crossings then passes, r91b) and clocks fail (port registers 73.1 ps from the mean at SS against 62.5 ps, 77 of 239 over; one clock pin's slew 71.0 ps at TT against 60 ps); slack open (setup met, +61.5 ps in func at SS; hold misses at FF in every mode, worst -49.2 ps in capture, and at TT in the scan modes, each item's worst path from an input port); electrical open (53 slew pins at SS, worst 0.431 ns); levels open (the partition's r85 is OPEN); 24 groups pass, among them routing, drc, lvs, gatesim, ir, equiv, mutants and power at 239.1 mW (not signed off) | r91 on r89, files of fc65822 with the ECO margin of 30bc8b5 (r91b: crossings on 30bc8b5's configuration) |
+| Top IR drop, one 50 um bump array, in sign-off | 1.8% (the top's share of 3%) | 1.57% (VDD, worst 11.0 mV) and 1.64% (VSS, 11.5 mV), fed at the array's 480 points (pass) | r91 on r89, files of fc65822 |
+| Reset X simulation, chain walk, on the r89 top | no unknown control output; 16 chains | pass; 16 chains of 4,503 to 4,504 flops | r92 on r89 and r82, checks of fc65822 |
+| Shift simulation, on the r89 top | passes through every chain | pass (886 s) | r92 on r89 and r82, checks of fc65822 |
+| Shift stagger, on the r89 top | 1 ns between domains at SS and FF | pass: at SS 1,100.8, 1,155.7 and 1,110.3 ps after partitions 0 to 2 and 1,273.5 ps after partition 3; at FF 1,145.4 ps or more; each partition's registers within 121 ps at SS | r92 on r89 and r82, checks of fc65822 |
+| Clock slew at every clock-tree pin, on the r89 top | the SDC's clock-path limit, if any | pass: no mode's SDC limits clock-path transition, so nothing is judged; worst read 275.7 ps at SS and 266.8 ps at FF (wire10370/A) | r92 on r89 and r82, checks of fc65822 |
+| Flat timing, on the r89 top | met in every mode at SS and FF | setup -2.3 ps in func at SS on 3 endpoints; hold -16.4 ps in shift at SS, and at FF -13.9 ps in func, -50.2 ps in shift (382 endpoints) and -43.5 ps in capture (not met) | r92 on r89 and r82, checks of fc65822 |
+| IR drop of both workloads, on the r89 top and the 50 um array | 3% per rail with the 1.25 factor | shift 1.43% (VDD) and 1.48% (VSS), within; func 5.77% and 6.02%, over, on an assumed 0.5 toggles a cycle for every net, an estimate on abstract SRAMs (r71 on the old arrays: 5.02% and 5.05%) (not met) | r92 on r89 and r82, checks of fc65822 |
 | Top port-register skew, port taps | 62.5 ps from the mean | within the limit at every corner in sign-off (pass) | r69 on r67, c94b9aa |
 | Top sign-off | SIGNOFF PASS | full run, SIGNOFF FAIL only on three stale pending rows (routing, drc, lvs, since removed; 20 checks pass, among them routing, drc, lvs, crossings, equiv, rtl, mutants, power at 244.4 mW and goals); slack, clocks, electrical, ir, gatesim and levels open (not signed off) | r48 on r44, e25a739 |
 | Top gate-level simulation | every bench run from random starts | 18 of 18 items pass on r44's synthesized and final netlists, with the partition modules' assertions waiting for the reset (r48 without that: 0 of 18) | r51 (signoff --only gatesim) on r44, ed0b898 |
@@ -198,7 +204,8 @@ when the hash of their inputs changes.
   partition to its final views (synthesis to placement about 25 minutes,
   detailed route 1.5 to 2.3 hours, its ECO's reroute about 1 h 40 min),
   then the top (floorplan to detailed route about 1 h 40 min, its ECO
-  about 2 h 30 min, r89) and both sign-off runs. The partition's detailed route
+  about 2 h 30 min, r89) and both sign-off runs. The partition's
+  detailed route
   and reroute need 44 to 46 GB of the machine's 48, so nothing heavy runs
   beside them, and the top cannot start before the partition's views.
 - The top's earlier layout (r67 on the r62 views, signed off in r69)
@@ -213,9 +220,9 @@ when the hash of their inputs changes.
   but for size and mutants) has thin margins: setup +1.9 ps at SS on an input port path,
   hold +0.055 ps in capture mode at SS on the scan_enable port's paths (the
   partition's ECO repairs hold in func mode only), and clock pin slew
-  59.5 ps against 60 ps at TT. The top's flat timing on this partition (r92)
-  misses setup by 2.3 ps in func at SS and hold in every mode at FF. Its ECO now repairs hold to 15 ps, as the
-  tree stage does: at 20 ps (r73) it put 8,833 buffers on 8,697 endpoints,
+  59.5 ps against 60 ps at TT. The top's flat timing on this partition
+  (r92) misses setup by 2.3 ps in func at SS and hold in every mode at
+  FF. Its ECO now repairs hold to 15 ps, as the tree stage does: at 20 ps (r73) it put 8,833 buffers on 8,697 endpoints,
   8,166 of them scan hops at 15 to 20 ps, and its reroute did not converge
   (r77). The ECO's second slew repair runs on placement estimates at this
   level, since on the global routes it stopped on a net that no repair
